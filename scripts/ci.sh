@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Runs the landing checks in order and prints one closing count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "--- $name: pass"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name: FAIL"
+    fi
+}
+
+expect_failure() {
+    local name="$1"
+    shift
+    echo "=== $name (must fail)"
+    if "$@"; then
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name: FAIL (the bad input passed)"
+    else
+        passed=$((passed + 1))
+        echo "--- $name: pass (the bad input was caught)"
+    fi
+}
+
+signoff_step() {
+    local out="$1"
+    shift
+    signoff run signoff/bolus_chip.toml --out "$out" "$@" | tee "$out.txt"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && tail -n 1 "$out.txt" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+mkdir -p build/ci
+step "signoff function" signoff_step build/ci/function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}"
+step "flow to placement" make place
+step "signoff early" signoff_step build/ci/early --early build/bolus_chip/3_place.odb
+step "floorplan and scan targets" make check-floorplan
+expect_failure "floorplan check on a bad input" make check-floorplan-bad
+
+echo "${failures[*]:+failed steps: ${failures[*]}}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,61 @@
+include = "signoff/bolus_chip.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/bolus_chip/synth.v"
+odb = "build/bolus_chip/final.odb"
+gds = "build/bolus_chip/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bolus_chip.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bolus_chip.sdc"]
+vars = { MODE = "shift" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/bolus_chip.sdc"]
+vars = { MODE = "mbist" }
+
+# PAD LIBRARIES
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# BOARD
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_8"
+load_ff = 10000
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, and the RTL ties scan_out low"
+
+# POWER
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "decode_start_ns"
+to_ns = "decode_end_ns"
