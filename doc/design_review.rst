@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements, the second time after
+the fixes of the first review were in. Each row gives a failing case that was shown
+against the plan, its severity, the fix now in the plan or the reason for
+none, and the test or run that covers it. Rows DR-1 to DR-12 are from the
+first review and R2-1 to R2-5 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - An SPI write at 20 MHz whose ``spi_csn`` rises 25 ns after the last
+       edge is lost, because ``spi_csn`` clears the shifter before the
+       synchronized request is seen.
+     - serious
+     - The last edge loads a hold register and flips a request toggle, and
+       ``spi_csn`` never clears the hold register.
+     - bench run spi (writes at the least ``spi_csn`` lag, read back)
+   * - DR-2
+     - The first SPI frame after ``rst_n`` loses two bits to a reset
+       synchronizer on the stopped ``spi_sck`` and goes to the wrong address.
+     - serious
+     - No synchronizer on ``spi_sck``. ``rst_n`` resets its flops directly,
+       ``spi_csn`` clears only the bit counter, and both releases are timed
+       as recovery.
+     - bench run reset (a register access in the first frame after each
+       reset)
+   * - DR-3
+     - In scan shift, a 0 passing the second stage of a reset synchronizer
+       resets a whole domain and empties the chains.
+     - serious
+     - In ``test_mode`` every asynchronous reset bypasses its synchronizer
+       from ``rst_n``, soft resets and ``spi_csn`` are blocked, and ``rst_n``
+       is held high in ``shift``.
+     - scan shift simulation of every chain on the final netlist, with 0 and
+       1 through every synchronizer stage
+   * - DR-4
+     - A write-path reset one core cycle before a ``clkout_ld`` edge changes
+       ``ld_code`` 9.4 ns before the driver samples it, against 17.0 ns
+       needed, and whole-clock multicycle paths hide it.
+     - serious
+     - Interface registers clear synchronously on their own phase enable
+       only, and the multicycle paths name their pins.
+     - bench run reset_phase (each soft reset at every divider phase in
+       mid-traffic, with the launch-phase assertion)
+   * - DR-5
+     - A read-path reset with ``rc_clk`` stopped, or seen late at 1x, lets
+       the write pointer keep its count or jump, so stale bytes enter PI as
+       a new block.
+     - serious
+     - The ``rc_clk`` side is reset first, and the ``clk_core`` side stays
+       in reset until the synchronized status shows it.
+     - bench run read_reset (mid-block at 1x and 8x byte rates and with
+       ``rc_clk`` stopped, then a clean block)
+   * - DR-6
+     - At 6 or 12 PO lanes a whole row in one macro makes half the column
+       groups straddle two words of one macro, so the sweep takes 9,568
+       cycles instead of 6,448 (6,656 instead of 3,328).
+     - serious
+     - Linear word interleave, macro (w mod 5) at address (w div 5).
+     - bench run workload (po_sweep_cycles = 208 x ceil(182/PO_LANES)), and
+       short runs at 6 and 12 lanes
+   * - DR-7
+     - At 8x one ``clkout_ld`` period holds 7.9 channel bits and up to 14
+       edges, which a ten-bit code can't carry.
+     - serious
+     - ``ld_code[15:0]`` with a two-bit level for each eighth of the period,
+       and four I/O supply pads to keep 92 pads.
+     - bench run strategy (every run length 3T to 14T at 1x and 8x against
+       the model, cycle by cycle)
+   * - DR-8
+     - Two facing macros' buses in an 80 um channel need 183% of the Metal3
+       and Metal5 tracks (109% with shared buses).
+     - serious
+     - BIST data and mask made in the wrapper from one bit, one write bus a
+       buffer, 120 um channels, columns about 2.03 mm.
+     - flow run: global route of the floorplan with no channel overflow,
+       recorded in runs/ with the congestion map (not run yet)
+   * - DR-9
+     - March C- on all ten SRAMs at once draws about 107 mW in the macros,
+       and the macro-field drop would be near 3%.
+     - serious
+     - MBIST tests one macro at a time.
+     - final-netlist MBIST run passing on every SRAM, with its power report
+       beside the workload's (not run yet)
+   * - DR-10
+     - MBIST starting during a fill write, or the first byte after MBIST in
+       the cycle after A_BIST_EN falls, breaks the SRAM's rules, and
+       A_BIST_CLK on its own gate times BIST reads against the wrong branch.
+     - minor
+     - The wrapper guards A_BIST_EN changes by one idle cycle, MBIST starts
+       only with the read path in reset, and one gated clock drives A_CLK
+       and A_BIST_CLK.
+     - bench run mbist_traffic (MBIST started and ended in mid-traffic)
+   * - DR-11
+     - Cell area was taken as 0.6 mm2, and with 7,000 scan flops it is about
+       0.72 mm2.
+     - minor
+     - Figures restated (2.54 mm core, 3.24 mm die), outline from the
+       synthesized scan netlist.
+     - floorplan from the first synthesis (not run yet)
+   * - DR-12
+     - The 40,000-cycle window holds the decode and the start of the drain,
+       so its average dilutes the decode phase.
+     - minor
+     - The requirement defines peak power by this window and is kept. The
+       decode phase's power is reported beside it (see R2-3).
+     - power report of both windows in runs/ (not run yet)
+   * - R2-1
+     - At 8x the fixed slots of ``ld_code`` (4.717 ns) and the channel bits
+       (4.78 ns) slip by one slot about every 77 bits, and a 3T mark that
+       spans a slip lasts four slots.
+     - serious
+     - Open. We keep the slot code, since a channel-bit grid at the pins
+       would need a 209 MHz forwarded clock. The plan states the edge
+       resolution at each speed and that the table expresses only whole
+       channel bits at 8x.
+     - bench run strategy at 8x against the model, which has the same slots
+       (shows the behavior, does not remove it)
+   * - R2-2
+     - A host stall longer than a block time overruns both ECC buffers, and
+       a new block overwrites one that is still draining.
+     - serious
+     - A block fills only a fully drained buffer, otherwise the whole block
+       is dropped, a sticky overrun bit is set and DROPPED_BLOCKS counts it.
+       Each block has a sequence number in BLOCK_SEQUENCE.
+     - bench run overrun (host stalls past a block time, gap in
+       BLOCK_SEQUENCE, next block clean)
+   * - R2-3
+     - IR drop and current density checked at the 40,000-cycle average miss
+       the decode peak, which the average dilutes.
+     - serious
+     - Both are checked with the decode phase's own activity window, with
+       the other buffer filling. The 40,000-cycle figure stays for throughput
+       and is reported beside it.
+     - flow run: IR drop and current density on the decode window (not run
+       yet)
+   * - R2-4
+     - The unit table ran MBIST on all ten macros at once, while the test
+       section ran one at a time.
+     - minor
+     - One macro at a time, with an assertion that at most one macro's BIST
+       memory enable is high.
+     - bench run mbist (assertion active), final-netlist MBIST run
+   * - R2-5
+     - ``wr_ready`` stays high after a write-path reset begins, so the host
+       can transfer a word at an edge where the logic behind the port is
+       already in reset.
+     - serious
+     - ``wr_ready`` is cleared first on its launch phase, and the reset
+       asserts only after the next ``clkout_host`` edge's transfer is
+       resolved.
+     - bench run reset_phase (write-path reset at all four starting phases)

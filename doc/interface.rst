@@ -1,0 +1,794 @@
+Bolus-ODC interface
+===================
+
+Bolus-ODC reads the wobble ADC and the read channel on the west, drives the
+laser driver and the sector stream to the host on the east, and takes the
+host's write words and SPI on the north. Clock, reset and scan are on the
+south. This document gives what is seen at those ports and in the register
+map, fully enough to verify from. ``bolus_core`` has the same port names as
+``bolus_chip``, which adds the pads.
+
+Ports
+-----
+
+Budgets are shares of the period of the port's own clock at the pin, from the
+mean clock arrival at the port registers. An input budget is the largest
+delay the outside takes after the clock edge (the least is 0). An output
+budget is the time the outside needs before the sampling edge.
+
+.. list-table:: Top ports
+   :header-rows: 1
+   :widths: 14 6 6 14 20 40
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``wb_data``
+     - in
+     - 10
+     - ``clkout_adc``
+     - input 50% (18.87 ns)
+     - wobble ADC sample, two's complement, captured on phase 2
+   * - ``clkout_adc``
+     - out
+     - 1
+     - ``clk_core`` / 4
+     - forwarded clock
+     - sample clock of the wobble ADC
+   * - ``rc_clk``
+     - in
+     - 1
+     - own, up to 14 MHz
+     - clock
+     - read channel's byte clock, free-running while the channel is enabled
+   * - ``rc_data``
+     - in
+     - 8
+     - ``rc_clk`` rising
+     - input 40% (28.57 ns at 14 MHz)
+     - read-channel byte
+   * - ``rc_valid``
+     - in
+     - 1
+     - ``rc_clk`` rising
+     - input 40%
+     - ``rc_data`` holds a byte
+   * - ``rc_sync``
+     - in
+     - 1
+     - ``rc_clk`` rising
+     - input 40%
+     - high with ``rc_valid`` on the first byte of a block
+   * - ``ld_code``
+     - out
+     - 16
+     - ``clkout_ld``
+     - output 45% (16.98 ns)
+     - laser level of each eighth of the ``clkout_ld`` period, launched on
+       phase 0
+   * - ``clkout_ld``
+     - out
+     - 1
+     - ``clk_core`` / 4
+     - forwarded clock
+     - sample clock of the laser driver
+   * - ``so_data``
+     - out
+     - 8
+     - ``clkout_host``
+     - output 45%
+     - sector stream byte, launched on phase 0
+   * - ``so_valid``
+     - out
+     - 1
+     - ``clkout_host``
+     - output 45%
+     - ``so_data`` holds a byte
+   * - ``so_ready``
+     - in
+     - 1
+     - ``clkout_host``
+     - input 50%
+     - host takes a byte, captured on phase 2
+   * - ``wr_data``
+     - in
+     - 8
+     - ``clkout_host``
+     - input 50%
+     - eight channel bits to record, bit 7 first, captured on phase 2
+   * - ``wr_valid``
+     - in
+     - 1
+     - ``clkout_host``
+     - input 50%
+     - ``wr_data`` holds a word
+   * - ``wr_ready``
+     - out
+     - 1
+     - ``clkout_host``
+     - output 45%
+     - chip takes a word, launched on phase 0
+   * - ``clkout_host``
+     - out
+     - 1
+     - ``clk_core`` / 4
+     - forwarded clock
+     - clock of the sector stream and the write words
+   * - ``spi_sck``
+     - in
+     - 1
+     - own, up to 20 MHz
+     - clock
+     - SPI clock, mode 0, runs only while ``spi_csn`` is low
+   * - ``spi_csn``
+     - in
+     - 1
+     - ``spi_sck`` rising
+     - input 40% (20 ns at 20 MHz)
+     - frame select, active low
+   * - ``spi_mosi``
+     - in
+     - 1
+     - ``spi_sck`` rising
+     - input 40%
+     - command and write data, MSB first
+   * - ``spi_miso``
+     - out
+     - 1
+     - ``spi_sck`` rising
+     - output 40% (20 ns at 20 MHz)
+     - read data, launched on a rising edge for the next one
+   * - ``clk_core``
+     - in
+     - 1
+     - own
+     - clock, 106 MHz (20 MHz in ``shift``)
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - none
+     - chip reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - case analysis
+     - 1 in ``shift`` only
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk_core``
+     - input 40% of 50 ns in ``shift``
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 4
+     - ``clk_core``
+     - input 40% of 50 ns in ``shift``
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - ``clk_core``
+     - output 40% of 50 ns in ``shift``
+     - chain outputs, 0 outside ``shift``
+
+The SDC models the board with an input transition of 1 ns at every input pad
+and a load of 5 pF on every output pad, within the range of the pads' own
+tables.
+
+Interface timing
+----------------
+
+The 26.5 MHz interfaces
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clkout_adc``, ``clkout_ld`` and ``clkout_host`` come from one phase counter
+and are in phase with each other. Each is high for two core cycles and low for
+two. The chip launches its outputs on these ports one core cycle after a
+forwarded clock's rising edge and captures its inputs three core cycles after
+it. The outside must therefore launch on the rising edge and sample on the
+rising edge.
+
+- An input must be stable from 18.87 ns after a rising edge at the pin
+  (the 50% budget) until that edge's successor. The chip samples it 28.30 ns
+  after the edge that launched it.
+- An output changes one core cycle after a rising edge and is stable at the
+  pin 16.98 ns before the next rising edge (the 45% budget). It holds for one
+  core cycle less the clock's output delay after that edge.
+
+During ``rst_n`` the forwarded clocks stand high. They first rise four core
+cycles after the core reset is released.
+
+Valid/ready ports
+~~~~~~~~~~~~~~~~~
+
+The sector stream (``so_data``, ``so_valid``, ``so_ready``) and the write words
+(``wr_data``, ``wr_valid``, ``wr_ready``) transfer one word at a
+``clkout_host`` rising edge at which both valid and ready are high at the
+pins. The chip decides each transfer from its own launched signal and the
+host's signal captured on phase 2, before that edge. A full rate of one word
+each ``clkout_host`` period is possible in both directions.
+
+- The sender holds valid high and the data unchanged from the edge at which it
+  raises valid until the edge of the transfer.
+- The receiver may raise and lower ready at any edge. A transfer happens only
+  at an edge with both high.
+- The chip never raises ``so_valid`` or ``wr_ready`` while the logic behind
+  the port is in reset, and lowers them at their launch phase before that
+  logic enters reset.
+
+Read channel
+~~~~~~~~~~~~
+
+The read channel forwards ``rc_clk`` with its bytes and has no ready. The chip
+takes a byte at every rising edge of ``rc_clk`` with ``rc_valid`` high, and
+bytes arrive in the recording order given below. ``rc_sync`` is high with
+``rc_valid`` on byte 0 of recorded row 0 of each block. Bytes before the first
+``rc_sync`` after a reset are dropped, and so are all bytes while the read
+path is in reset. ``rc_clk`` must run while the read channel is enabled,
+including through a read-path reset, because the reset is released only after
+the ``rc_clk`` side has seen it.
+
+The byte rate at 8x is about 12.8 MB/s. The FIFO into the core clock holds 16
+bytes, and the core empties it at up to one byte a core cycle, so the read
+channel can send one byte per ``rc_clk`` edge at 14 MHz indefinitely.
+
+SPI
+~~~
+
+SPI runs in mode 0 (``spi_sck`` idles low, both sides sample on the rising
+edge), MSB first. The chip launches ``spi_miso`` on a rising edge for the
+master to sample on the next rising edge. Registers are 16 bits wide with a
+7-bit address.
+
+.. list-table:: Frames (edges are rising edges of ``spi_sck`` counted from 1 after ``spi_csn`` falls)
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Frame
+     - Edges
+     - Content
+   * - Write
+     - 1 to 24
+     - ``spi_mosi`` carries 0, ``addr[6:0]``, then ``data[15:0]``. The 24th
+       edge loads address and data into the hold register, and the write
+       takes effect in the core.
+   * - Read
+     - 1 to 32
+     - ``spi_mosi`` carries 1, ``addr[6:0]`` on edges 1 to 8, then a dummy
+       byte. The chip launches ``data[15]`` on edge 16 to ``data[0]`` on edge
+       31, and the master samples them on edges 17 to 32. ``spi_miso`` is 0
+       outside the data bits.
+
+A frame that ends before its 24th edge (write) has no effect. A read has no
+side effect, so a read frame may end at any edge.
+
+.. list-table:: SPI timing limits
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Limit
+     - Value
+   * - ``spi_sck`` period
+     - at least 50 ns
+   * - ``spi_sck`` high and low times
+     - at least 20 ns each
+   * - ``spi_csn`` falling to the first rising edge
+     - at least 25 ns
+   * - Last rising edge to ``spi_csn`` rising
+     - at least 25 ns
+   * - ``spi_csn`` high between frames
+     - at least (placeholder)
+   * - ``rst_n`` rising to ``spi_csn`` falling
+     - at least (placeholder)
+   * - ``spi_csn`` while ``rst_n`` is low
+     - held high
+
+Frames are served in order. A read that follows a write to the same register
+returns the written value. The read word is taken in a single core cycle, so
+its 16 bits are coherent.
+
+Laser codes
+~~~~~~~~~~~
+
+``ld_code[2k+1:2k]`` is the level of slot k (0 to 7) of the ``clkout_ld``
+period, slot 0 first in time. Slot k lasts from k/8 to (k+1)/8 of the period
+after the code's sampling edge.
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Code
+     - Level
+   * - 0
+     - erase (also the level of every slot when writing is off)
+   * - 1
+     - write (peak)
+   * - 2
+     - bottom
+   * - 3
+     - cooling
+
+Write strategy waveform
+-----------------------
+
+Host words are eight channel bits each, bit 7 first. A channel bit of 1 is a
+mark and a bit of 0 a space, so a mark of n T is a run of n ones. Channel bits
+are consumed at the NCO rate, one per T.
+
+The NCO phase P (32 bits) counts channel bits: P[31:27] is the bit within the
+wobble (32 T a wobble) and P[26:24] the eighth of T. For a mark of n T, with
+time u in eighths of T from the mark's leading edge and the fields of
+STRATEGY_nT:
+
+- write (1) for u in [d, d + w1)
+- write (1) for u in [8(i+1), 8(i+1) + wm), for each multipulse i = 0 to m-1
+- bottom (2) elsewhere in [0, end of the last pulse)
+- cooling (3) for 4c eighths after the last pulse ends, which may run into the
+  following space
+- erase (0) everywhere else
+
+Slot k of the code loaded at a launch edge takes the level at the NCO phase of
+the core cycle that ends at that edge, plus k times NCO_FREQ/2 (two slots a
+core cycle), truncated to eighths of T. With CONTROL.write_enable at 0 every
+slot is erase. With CONTROL.probe at 1, ``ld_code`` carries P[31:16] of that
+core cycle instead, through the same register, so that the wobble latency can
+be measured at the pins.
+
+The resolution this gives at each speed, and what the table can express at
+8x, is derived in the plan under write timing and edge resolution.
+
+Sector stream
+-------------
+
+The stream carries, for each decoded block, the 2,048 descrambled main-data
+bytes of sectors 0 to 15 in order (32,768 bytes). ID, IED, CPR_MAI and EDC
+bytes are not streamed. There is no block or sector marker. The host counts
+bytes, and BLOCK_SEQUENCE says which block is draining.
+
+Descrambling applies to main-data bytes only. A 15-bit register r is preset
+from table P by bits 7 to 4 of ID byte 3 (the low byte of the sector number).
+For each main-data byte the key is r[7:0], then r shifts eight times as
+r <= {r[13:0], r[14] ^ r[10]}.
+
+.. list-table:: Scrambler presets, P[0] to P[15] (hex)
+   :widths: 12 12 12 12 12 12 12 12
+
+   * - 0001
+     - 5500
+     - 0002
+     - 2A00
+     - 0004
+     - 5400
+     - 0008
+     - 2800
+   * - 0010
+     - 5000
+     - 0020
+     - 2001
+     - 0040
+     - 4002
+     - 0080
+     - 0005
+
+The EDC is CRC-32 with x^32+x^31+x^4+1, preset 0, MSB first, over the 2,060
+unscrambled bytes from ID to the end of main data. The four EDC bytes are the
+register MSB byte first, so the CRC over all 2,064 bytes is 0. A sector's EDC
+result is in EDC_FAIL.
+
+Register map
+------------
+
+Registers are 16 bits wide. Unused bits and unused addresses read 0, and
+writes to read-only registers and unused addresses are ignored. Every register
+is on ``clk_core`` and reset by ``rst_n`` only. Soft resets clear the status
+that their path holds, as listed in the reset column of each table.
+
+.. list-table:: Register summary
+   :header-rows: 1
+   :widths: 12 22 12 54
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x00
+     - ID
+     - RO
+     - 0xB01D
+   * - 0x01
+     - CONTROL
+     - RW
+     - soft resets, speed, write enable, latency probe
+   * - 0x02
+     - STATUS
+     - RO, W1C
+     - reset state, sticky errors, MBIST and decode state
+   * - 0x03
+     - MBIST_CONTROL
+     - RW
+     - MBIST start
+   * - 0x04
+     - MBIST_PASS
+     - RO
+     - pass bit per macro
+   * - 0x05
+     - MBIST_FAIL
+     - RO
+     - fail bit per macro
+   * - 0x06
+     - BLOCK_SEQUENCE
+     - RO
+     - sequence number of the draining block
+   * - 0x07
+     - EDC_FAIL
+     - RO
+     - failed sectors of that block
+   * - 0x08
+     - PO_FAILED
+     - RO
+     - columns left uncorrected in the last decoded block
+   * - 0x09
+     - PI_ERASURES
+     - RO
+     - rows flagged by PI in the last decoded block
+   * - 0x0A
+     - DROPPED_BLOCKS
+     - RO
+     - blocks dropped for overrun
+   * - 0x0C, 0x0D
+     - NCO_FREQ_HI, NCO_FREQ_LO
+     - RW
+     - NCO increment per core cycle
+   * - 0x0E
+     - LOOP_GAIN
+     - RW
+     - PLL loop filter
+   * - 0x0F
+     - ADIP_STATUS
+     - RO
+     - ADIP word count and result
+   * - 0x10, 0x11
+     - ADIP_DATA_HI, ADIP_DATA_LO
+     - RO
+     - last corrected ADIP data nibbles
+   * - 0x12 to 0x1D
+     - STRATEGY_3T to STRATEGY_14T
+     - RW
+     - write strategy of each run length
+
+.. list-table:: CONTROL (0x01)
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - Bits
+     - Field
+     - Reset
+     - Function
+   * - 0
+     - ``read_reset``
+     - 0
+     - 1 holds the read path in reset
+   * - 1
+     - ``write_reset``
+     - 0
+     - 1 holds the write path in reset, after ``wr_ready`` has fallen
+   * - 2
+     - ``wobble_reset``
+     - 0
+     - 1 holds the wobble path in reset
+   * - 3
+     - ``speed_8x``
+     - 0
+     - (placeholder)
+   * - 4
+     - ``write_enable``
+     - 0
+     - 1 sends the strategy waveform on ``ld_code``, 0 sends erase
+   * - 5
+     - ``probe``
+     - 0
+     - 1 sends the NCO phase on ``ld_code``
+
+.. list-table:: STATUS (0x02)
+   :header-rows: 1
+   :widths: 10 30 10 50
+
+   * - Bit
+     - Field
+     - Access
+     - Meaning
+   * - 0
+     - read path in reset
+     - RO
+     - the ``clk_core`` side of the read path is in reset
+   * - 1
+     - read channel in reset
+     - RO
+     - the ``rc_clk`` side is in reset, as last synchronized
+   * - 2
+     - overrun
+     - W1C
+     - a block was dropped because no buffer had drained
+   * - 3
+     - PLL lock
+     - RO
+     - (placeholder)
+   * - 4
+     - MBIST running
+     - RO
+     -
+   * - 5
+     - MBIST done
+     - RO
+     - set at the end of a run, cleared by the next start
+   * - 6
+     - write path in reset
+     - RO
+     -
+   * - 7
+     - wobble path in reset
+     - RO
+     -
+   * - 8
+     - decode busy
+     - RO
+     - a buffer is in PO decode
+   * - 9
+     - drain busy
+     - RO
+     - a buffer is draining to the sector stream
+   * - 10
+     - write underrun
+     - W1C
+     - a channel bit was due and the write FIFO was empty
+   * - 11
+     - run length out of range
+     - W1C
+     - a mark shorter than 3T or longer than 14T was sent
+
+All STATUS bits reset to 0, except bits 0, 1, 6 and 7, which are 1 while
+their path is in reset, including during ``rst_n``.
+
+.. list-table:: MBIST and decode registers
+   :header-rows: 1
+   :widths: 22 12 10 56
+
+   * - Register
+     - Bits
+     - Reset
+     - Meaning
+   * - MBIST_CONTROL (0x03)
+     - 0
+     - 0
+     - write 1 to start. The bit clears itself. The write is ignored unless
+       the read path is in reset and MBIST is idle.
+   * - MBIST_PASS (0x04)
+     - 9:0
+     - 0
+     - macro passed, valid when MBIST done. Bits 0 to 4 are buffer 0's
+       macros 0 to 4, bits 5 to 9 buffer 1's.
+   * - MBIST_FAIL (0x05)
+     - 9:0
+     - 0
+     - macro failed, in the same order
+   * - BLOCK_SEQUENCE (0x06)
+     - 15:0
+     - 0
+     - sequence number of the block now draining, else of the last drained
+       block. It counts every block started by ``rc_sync``, dropped or not,
+       and wraps.
+   * - EDC_FAIL (0x07)
+     - 15:0
+     - 0
+     - bit s is 1 when sector s of that block failed its EDC, valid once that
+       sector has drained
+   * - PO_FAILED (0x08)
+     - 7:0
+     - 0
+     - columns left uncorrected in the last decoded block
+   * - PI_ERASURES (0x09)
+     - 7:0
+     - 0
+     - rows flagged by PI in the last decoded block
+   * - DROPPED_BLOCKS (0x0A)
+     - 15:0
+     - 0
+     - blocks dropped for overrun, wraps
+
+.. list-table:: Wobble registers
+   :header-rows: 1
+   :widths: 22 12 14 52
+
+   * - Register
+     - Bits
+     - Reset
+     - Meaning
+   * - NCO_FREQ_HI (0x0C)
+     - 15:0
+     - 0x01F9
+     - NCO increment per core cycle, bits 31:16
+   * - NCO_FREQ_LO (0x0D)
+     - 15:0
+     - 0x6E52
+     - bits 15:0. The reset value is round(2^32 x 817.5 kHz / 106 MHz), the
+       1x wobble. 8x is 0x0FCB7292.
+   * - LOOP_GAIN (0x0E)
+     - 3:0
+     - (placeholder)
+     - proportional gain as a right shift
+   * -
+     - 7:4
+     - (placeholder)
+     - integral gain as a right shift
+   * -
+     - 8
+     - (placeholder)
+     - proportional path enable
+   * -
+     - 9
+     - (placeholder)
+     - integral path enable
+   * - ADIP_STATUS (0x0F)
+     - 7:0
+     - 0
+     - ADIP words received, wraps
+   * -
+     - 10:8
+     - 0
+     - nibbles corrected in the last word
+   * -
+     - 11
+     - 0
+     - last word uncorrectable
+   * -
+     - 12
+     - 0
+     - ADIP sync found
+   * - ADIP_DATA_HI (0x10)
+     - 15:0
+     - 0
+     - nibbles 0 to 3 of the last corrected word, nibble 0 in bits 15:12
+   * - ADIP_DATA_LO (0x11)
+     - 15:0
+     - 0
+     - nibbles 4 to 7
+
+.. list-table:: STRATEGY_nT (0x12 to 0x1D, n = address - 0x12 + 3)
+   :header-rows: 1
+   :widths: 10 10 16 64
+
+   * - Bits
+     - Field
+     - Unit
+     - Meaning
+   * - 2:0
+     - d
+     - T/8
+     - first pulse delay from the mark's leading edge
+   * - 6:3
+     - w1
+     - T/8
+     - first pulse width
+   * - 10:7
+     - m
+     - pulses
+     - multipulse count
+   * - 13:11
+     - wm
+     - T/8
+     - multipulse width
+   * - 15:14
+     - c
+     - T/2
+     - cooling length after the last pulse
+
+.. list-table:: Strategy reset values
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Register
+     - Reset
+     - Waveform
+   * - STRATEGY_3T to STRATEGY_14T
+     - (placeholder)
+     -
+
+ADIP data
+~~~~~~~~~
+
+An ADIP unit is 93 wobbles, of which the first eight are phase modulated
+(PW in phase, NW inverted). A sync unit is NW NW NW NW PW PW PW PW, a data 0
+NW PW PW PW NW NW PW PW and a data 1 NW PW PW PW PW PW NW NW. The other 85
+wobbles are PW. A word is one sync unit and 51 data units. The 52 bits
+{0, b1 to b51} form 13 nibbles, the first bit the MSB of nibble 0, coded
+RS(13,8) over GF(16) (x^4+x+1, alpha = 2) with codeword sum N_i x^(12-i) and
+generator the product of (x + alpha^i) for i = 0 to 4. Nibbles 0 to 7 are data
+and 8 to 12 parity, and up to two nibbles are corrected.
+
+Resets at the ports
+-------------------
+
+.. list-table:: What each reset does at the ports
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Seen at the ports
+   * - ``rst_n``
+     - Forwarded clocks stand high, ``ld_code``, ``so_valid``, ``wr_ready``
+       and ``spi_miso`` are 0, the registers take their reset values. Read
+       bytes and wobble samples are ignored.
+   * - read path
+     - ``so_valid`` falls at its next launch phase, cutting a sector in
+       flight. Read bytes are dropped until the path is out of reset and the
+       next ``rc_sync`` arrives. STATUS bits 0 and 1 are 1. BLOCK_SEQUENCE,
+       EDC_FAIL, PO_FAILED, PI_ERASURES and DROPPED_BLOCKS (placeholder:
+       cleared or kept). The stream resumes at sector 0 of the next complete
+       block.
+   * - write path
+     - ``wr_ready`` falls at its next launch phase. The reset asserts after
+       the following ``clkout_host`` rising edge, at which no transfer can
+       happen, and ``ld_code`` goes to erase at its next launch phase. Words
+       accepted before are discarded. ``wr_ready`` rises again at a launch
+       phase after the bit is cleared.
+   * - wobble path
+     - Wobble samples are ignored. The NCO holds its reset phase, so the
+       write path consumes no channel bits and ``wr_ready`` falls once its
+       FIFO is full. ADIP_STATUS and the lock bit clear.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource, the outcome is this.
+
+.. list-table:: Outcomes
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - SPI write to CONTROL during traffic
+     - takes effect in one core cycle, at most (placeholder) core cycles
+       after the 24th edge. Soft resets follow the sequences above.
+   * - SPI read of a register while the hardware changes it
+     - the read returns the value of one core cycle between the 8th edge and
+       (placeholder) core cycles after it, all 16 bits from that cycle
+   * - W1C write to STATUS in the cycle a sticky bit is set
+     - (placeholder)
+   * - Two-register values (NCO_FREQ, ADIP_DATA)
+     - (placeholder)
+   * - Write to STRATEGY_nT while writing
+     - (placeholder)
+   * - Fill write against PI correction in the filling buffer
+     - fill has priority. PI reads and writes a row only after the row's
+       last fill write, so they never meet on one word, and a PI access that
+       loses a macro waits a cycle.
+   * - PO write-back against the sweep in the decoding buffer
+     - the sweep is never refused. PO writes are byte-masked and touch only
+       the bytes of their own column group, so the order against sweep reads
+       of other groups is free.
+   * - PO write-back against drain
+     - sequential by roles. Drain starts only after the last PO write has
+       been granted.
+   * - Fill against drain
+     - different buffers, so the order is free.
+   * - MBIST start against traffic
+     - started only with the read path in reset and MBIST idle, otherwise
+       the write is ignored. (placeholder: releasing the read path during
+       MBIST)
+   * - Two soft resets at once
+     - each path follows its own sequence, and the order is free
+   * - ``rst_n`` during a soft reset
+     - ``rst_n`` wins and clears the CONTROL bits
+   * - A block starts while no buffer has drained
+     - the whole block is dropped, overrun is set, DROPPED_BLOCKS and the
+       sequence number advance. The next ``rc_sync`` after a buffer has
+       drained starts a fill.

@@ -1,0 +1,734 @@
+Bolus-ODC plan
+==============
+
+Bolus-ODC is the wobble, write-strategy and ECC controller of an archival
+DVD+R/+RW drive. It sits between the drive's analog front end and its host
+controller and records and reads at up to 8x. We build it flat in IHP SG13G2
+as one chip with its 92-pad ring, on one core clock of 106 MHz, with ten
+RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs and about 32,000 logic cells. The top
+module is ``bolus_chip``, which places the pads around ``bolus_core``.
+
+What is seen at the ports and registers is specified in the interface
+document. This plan covers the structure, clocking, resets, sizes, floorplan,
+power grid, test and verification.
+
+Data flow
+---------
+
+Three paths share the core clock and meet only at the NCO phase and at the
+register map.
+
+- The read path takes bytes from the read channel on the west (``rc_clk``,
+  ``rc_data``, ``rc_valid``, ``rc_sync``) through an asynchronous FIFO into
+  the PI decoder, which writes each row into the filling ECC buffer, corrects
+  it by RS(182,172) and flags the rows it can't correct. A full buffer is
+  then swept column by column by the PO decoder, which corrects by
+  RS(208,192) with the PI flags as erasures. The decoded buffer drains through
+  the descrambler and the EDC check to the sector stream on the east.
+- The wobble path takes 10-bit ADC samples on the west through DC removal and
+  a band-pass filter into a digital PLL. Its NCO locks the wobble carrier and
+  gives the channel-bit phase. The ADIP demodulator and the RS(13,8) address
+  corrector run from the same filtered samples.
+- The write path takes 8-bit NRZI channel words from the host on the north,
+  turns each mark into a multipulse waveform from the strategy table and
+  sends it as 16-bit laser codes on the east, timed against the NCO phase.
+
+The SPI port on the north reaches a register map on ``clk_core`` that holds
+the controls, the soft resets, the status of every path and the MBIST
+controller.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 42 20
+
+   * - Unit
+     - Modules
+     - Placed
+   * - Clocking and reset
+     - ``clock_phase``, ``reset_sync``, wrappers ``clock_gate``,
+       ``sync_2ff``, ``test_clock_mux``
+     - south band, output registers at their pads
+   * - Wobble front end
+     - ``wobble_frontend``, ``wobble_pll``
+     - west strip
+   * - ADIP
+     - ``adip_demod``, ``adip_rs_decoder``
+     - west strip
+   * - Read channel
+     - ``rc_capture`` (on ``rc_clk``), ``rc_fifo``
+     - west strip
+   * - PI decoder
+     - ``pi_decoder``, ``pi_key_equation``, ``pi_chien_forney``
+     - west strip
+   * - ECC buffer
+     - ``ecc_buffer``, ``sram_1024x64`` (wrapper), ``bolus_buffer_pkg``
+     - channels and spine
+   * - PO decoder
+     - ``po_syndrome``, ``po_key_equation``, ``po_chien_forney``,
+       ``po_corrector``
+     - central spine
+   * - Output
+     - ``descrambler``, ``edc_check``, ``sector_stream``
+     - east strip
+   * - Write strategy
+     - ``ws_channel_input``, ``ws_strategy_table``, ``ws_pulse_generator``,
+       ``ld_output``
+     - north band, output at east
+   * - SPI
+     - ``spi_shifter`` (on ``spi_sck``), ``spi_registers``
+     - north band
+   * - MBIST
+     - ``mbist_controller``, comparator and fail flag in each SRAM wrapper
+     - spine and channels
+
+The GF(256) and GF(16) arithmetic is in ``bolus_gf_pkg``. ``PO_LANES`` is a
+parameter of ``bolus_core`` (planned 8, accepted 4 to 12). It sets the number
+of PO syndrome lanes and Chien evaluators. After the first synthesis it is set
+to the count that comes nearest 32,000 cells.
+
+Clocking
+--------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 18 14 52
+
+   * - Clock
+     - Source
+     - Period
+     - Clocks
+   * - ``clk_core``
+     - south pad
+     - 9.434 ns
+     - every unit except the byte capture and the SPI shifter
+   * - ``clkout_adc``, ``clkout_ld``, ``clkout_host``
+     - registers on ``clk_core``
+     - 37.736 ns
+     - nothing inside, forwarded to the ADC, laser driver and host
+   * - ``rc_clk``
+     - west pad
+     - 71.43 ns or longer
+     - ``rc_capture`` and the write side of ``rc_fifo``
+   * - ``spi_sck``
+     - north pad
+     - 50 ns or longer
+     - ``spi_shifter``
+
+Uncertainty is 0.3 ns for setup and 0.05 ns for hold on every clock, and OCV
+is 5% early and late on cells and nets.
+
+Phase counter and forwarded clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 26.5 MHz interfaces have no clock tree of their own. ``clock_phase``
+counts ``phase`` 0, 1, 2, 3 on every ``clk_core`` edge and gives a one-hot
+``phase_enable``. Three registers, one beside each clock pad, drive
+``clkout_adc`` (west), ``clkout_ld`` (east) and ``clkout_host`` (north, east
+end). They are high while ``phase`` is 0 or 1, so each forwarded clock rises
+at the core edge where ``phase`` becomes 0. The counter resets to phase 0 and
+the three registers reset to 1, so the forwarded clocks stand high during
+``rst_n`` and first rise four core cycles after the core reset is released.
+The SDC creates each as a divide-by-4 generated clock on its output port.
+
+Every interface register at a 26.5 MHz pad loads on one fixed phase:
+
+.. list-table:: Capture and launch phases (edge n is the n-th core edge after the forwarded clock rises at edge 0)
+   :header-rows: 1
+   :widths: 14 16 30 40
+
+   * - Edge
+     - Phase after it
+     - Forwarded clock
+     - Interface registers
+   * - 0
+     - 0
+     - rises
+     - none
+   * - 1
+     - 1
+     - high
+     - launch: ``ld_code``, ``so_data``, ``so_valid``, ``wr_ready``
+       (loads with ``phase_enable[0]``)
+   * - 2
+     - 2
+     - falls
+     - none
+   * - 3
+     - 3
+     - low
+     - capture: ``wb_data``, ``wr_data``, ``wr_valid``, ``so_ready``
+       (loads with ``phase_enable[2]``)
+
+The budgets follow from these phases.
+
+- An input that the outside launches at a forwarded-clock edge is captured
+  three core cycles (28.30 ns) later. The budget gives the outside 50% of
+  37.736 ns (18.87 ns), which leaves 9.43 ns for the forwarded clock's own
+  output delay, the input pad and the path to the capture register.
+- An output launched at edge 1 is sampled at edge 4, three core cycles
+  (28.30 ns) later. The budget keeps 45% (16.98 ns) for the outside, which
+  leaves 11.32 ns for the register, the output pad and the skew against the
+  forwarded clock. The output changes one core cycle after the sampling edge,
+  so the outside sees 9.43 ns of hold less the forwarded clock's delay.
+
+The capture and launch relations are multicycle paths that name the interface
+registers' own pins, never whole clocks. Each has a written reason in the SDC
+and a testbench assertion on its phase enable. An interface register takes
+its reset value only on its own phase enable, through a synchronous clear, so
+a soft reset never changes a pin between two forwarded-clock edges.
+
+Asynchronous clocks
+~~~~~~~~~~~~~~~~~~~
+
+``rc_clk`` is the read channel's forwarded byte clock, up to 14 MHz. It clocks
+only the byte capture registers at the pads and the write side of the Gray
+pointer FIFO (9 bits wide, 16 deep) into ``clk_core``. ``rc_clk`` must run
+continuously while the read channel is enabled, and ``rc_valid`` marks the
+bytes.
+
+``spi_sck`` runs up to 20 MHz and only while ``spi_csn`` is low. Its flops are
+reset directly by ``rst_n`` and get no reset synchronizer, because a
+synchronizer on a clock that stops between frames would release only on the
+frame's second edge. ``spi_csn`` high clears only the bit counter. Both
+releases are timed as recovery, the one from ``spi_csn`` from its port. On the
+last edge of a write the shifter loads address and data into a hold register
+and flips a request toggle. ``spi_csn`` never clears the hold register, so a
+write survives ``spi_csn`` rising soon after the last edge. ``clk_core`` takes
+the word after the synchronized toggle changes, and every register of the map
+lives on ``clk_core``. A read flips a read toggle after its address byte and
+has one dummy byte, so that the read word is stable before ``spi_sck``
+launches it.
+
+The crossings are the FIFO's Gray pointers, the two SPI toggles, the read word
+(stable while it is shifted out) and the read-path reset status. Each passes a
+``sync_2ff``, and the SDC bounds each with ``set_max_delay
+-ignore_clock_latency`` and a false hold path.
+
+Test clocks and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``shift`` a ``test_clock_mux`` in front of each of ``rc_clk`` and
+``spi_sck`` selects ``clk_core`` when ``test_mode`` is high, so every flop
+shifts on the core clock pad at 20 MHz. Every unit has one ``clock_gate``
+(``sg13g2_slgcp_1`` behind the wrapper) whose test enable is ``scan_en``. The
+phase counter, the reset synchronizers and the SPI shifter are not gated.
+
+Resets
+------
+
+``rst_n`` enters on the south. It is asserted asynchronously everywhere and
+released through a ``reset_sync`` of two flops in the ``clk_core`` and
+``rc_clk`` domains. Three soft-reset bits of the CONTROL register give the
+path resets on ``clk_core``.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Reset
+     - Source
+     - Resets
+   * - ``rst_core_n``
+     - ``rst_n``, synchronized to ``clk_core``
+     - the phase counter, the register map, the MBIST controller and every
+       path reset below
+   * - ``rc_rst_n``
+     - ``rst_n`` or ``read_reset``, asserted asynchronously, released by two
+       ``rc_clk`` flops
+     - ``rc_capture`` and the FIFO write side
+   * - ``read_rst_n``
+     - ``rst_core_n``, ``read_reset``, or the ``rc_clk`` side in reset
+     - FIFO read side, PI, ECC buffer roles and flags, PO, output path
+   * - ``write_rst_n``
+     - ``rst_core_n`` or ``write_reset``, sequenced
+     - ``ws_*`` and ``ld_output``
+   * - ``wobble_rst_n``
+     - ``rst_core_n`` or ``wobble_reset``
+     - ``wobble_frontend``, ``wobble_pll``, ``adip_*``
+   * - SPI domain
+     - ``rst_n`` directly, and ``spi_csn`` for the bit counter
+     - ``spi_shifter``
+
+No port accepts a transfer while the logic behind it is in reset. The rules
+for each reset alone are these.
+
+- ``rst_n`` resets everything. The forwarded clocks stand high, every output
+  holds its reset value, and the host must keep ``spi_csn`` high while
+  ``rst_n`` is low.
+- The read-path reset clears both sides of the FIFO together. It resets the
+  ``rc_clk`` side asynchronously through that domain's synchronizer, and the
+  ``clk_core`` side stays in reset until the synchronized status shows the
+  ``rc_clk`` side in reset. A pending flag set by ``read_reset`` keeps the
+  ``clk_core`` side in reset until that status has been seen, so a
+  ``rc_clk`` that is slow (1x) or stopped can't let stale bytes in. With
+  ``rc_clk`` stopped the read path stays in reset, and STATUS shows it.
+  Bytes on the read channel are dropped while either side is in reset.
+  ``so_valid`` goes low at its next launch phase, so a sector in flight is
+  cut short, and the stream resumes with the first sector of the next
+  complete block after release. The write and wobble paths go on
+  undisturbed.
+- The write-path reset is sequenced so that no host transfer is lost
+  half-way. When ``write_reset`` rises, ``wr_ready`` goes low at its next
+  launch phase. The reset asserts only after the following ``clkout_host``
+  rising edge has passed with ``wr_ready`` low. Words accepted before that
+  edge are discarded with the channel FIFO. ``ld_code`` goes to 0 (erase
+  level) at its next launch phase. The read and wobble paths go on
+  undisturbed.
+- The wobble-path reset stops the NCO at its reset phase and clears the PLL
+  and ADIP state. Wobble samples are ignored. The write path sees no
+  channel-bit advance while the NCO is held, so it stops consuming words and
+  ``wr_ready`` falls once its FIFO is full. The read path goes on undisturbed.
+
+Soft resets never touch the SPI shifter, the register map or the MBIST
+controller. Each soft-reset bit is released by writing it 0, and each path
+leaves reset on the cycle after the bit clears (the read path after its
+``rc_clk`` side has been released too). In ``test_mode`` every asynchronous
+reset comes straight from ``rst_n`` through a bypass multiplexer after each
+synchronizer, and the soft resets and ``spi_csn`` are blocked. ``rst_n`` is
+held high in ``shift``, so a chain bit passing a synchronizer can't reset
+anything.
+
+Modes
+-----
+
+.. list-table:: Modes and case analysis
+   :header-rows: 1
+   :widths: 10 14 40 36
+
+   * - Mode
+     - ``clk_core``
+     - Held by case analysis
+     - Timed
+   * - ``func``
+     - 9.434 ns
+     - ``test_mode`` 0, ``scan_en`` 0, BIST select 0
+     - every functional path, all I/O budgets
+   * - ``shift``
+     - 50 ns
+     - ``test_mode`` 1, ``scan_en`` 1, ``rst_n`` 1
+     - the four chains, scan ports, test clock multiplexers
+   * - ``mbist``
+     - 9.434 ns
+     - ``test_mode`` 0, ``scan_en`` 0, BIST select 1
+     - SRAM BIST ports at speed, SPI
+
+The BIST select is set on the output of the MBIST controller's select
+register, because no port carries it. ``rc_clk``, ``spi_sck`` and the
+forwarded clocks are defined in ``func`` and ``mbist`` only.
+
+ECC block and buffer map
+------------------------
+
+An ECC block is 208 rows by 182 bytes (37,856 bytes). Rows 0 to 191 are data
+and rows 192 to 207 PO parity. Columns 0 to 171 are data and 172 to 181 PI
+parity. The field is GF(256) with x^8+x^4+x^3+x^2+1 and alpha = 0x02.
+
+- The PI codeword of row r is the sum of B[r][j] x^(181-j), with generator
+  the product of (x + alpha^i) for i = 0 to 9.
+- The PO codeword of column c is the sum of B[r][c] x^(207-r), with generator
+  the product of (x + alpha^i) for i = 0 to 15.
+- Bytes arrive in recording order. Recorded row k (0 to 207) is block row
+  12(k div 13) + (k mod 13) when k mod 13 < 12, and block row 192 + (k div 13)
+  otherwise, so each recording sector carries its PO row last. Bytes within a
+  row arrive in order, and ``rc_sync`` marks byte 0 of recorded row 0.
+- Data sector s is block rows 12s to 12s+11, columns 0 to 171, read row by
+  row (2,064 bytes): ID (4), IED (2), CPR_MAI (6), main data (2,048) and EDC
+  (4).
+
+The scrambler key, the EDC polynomial and the sector stream's content are
+given in the interface document, since the host sees them.
+
+Each buffer holds one block in five macros. A row of 182 bytes takes 23 words
+of 64 bits, the last with six bytes used. Word g of row r holds bytes 8g to
+8g+7, byte 8g in bits 7:0. Its linear index is w = 23r + g, and it sits in
+macro (w mod 5) at address (w div 5).
+
+- A buffer holds 208 x 23 = 4,784 words. The last index is 4,783, so a macro
+  holds at most 957 words of its 1,024.
+- Words w, w+1 and w+2 are in three different macros. A column group of 4 to
+  12 lanes spans at most three adjacent words of one row, so it is read in one
+  cycle.
+- Going down a column group adds 23 to w, which is 3 mod 5, so five rows in
+  turn visit all five macros. The sweep leaves the other macros free for the
+  other clients in every cycle.
+- The 208 erasure flags of each buffer are flops.
+
+The read path into a consumer is an SRAM read, a read register per macro in
+its channel, the five-way bank multiplexer, and a register at the consumer.
+A read granted in cycle t is usable in cycle t+3.
+
+The buffers swap roles per block. One fills (bytes from the FIFO and PI
+write-back) while the other decodes (PO sweep and write-back) and then drains
+to the sector stream. Decode and drain of one buffer are sequential. A block
+fills only a buffer whose drain has ended. When a block starts (``rc_sync``)
+and no buffer has fully drained, the whole incoming block is dropped, the
+sticky overrun flag is set and the dropped-block count is incremented. The
+block sequence number advances for every block, delivered or dropped, so the
+host finds a gap in BLOCK_SEQUENCE.
+
+Throughput and latency
+----------------------
+
+.. list-table:: Budgets at 8x
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Item
+     - Core cycles
+     - Derivation
+   * - Block time
+     - about 313,000
+     - 16 sectors of 26 frames of 1,488 channel bits (619,008 bits) at
+       209.25 Mbit/s is 2.96 ms
+   * - Byte rate on the read channel
+     - 8.3 a byte
+     - 37,856 bytes in one block time, 12.8 MB/s, within 14 MHz
+   * - PO syndrome sweep
+     - 4,784
+     - 208 x ceil(182/8), one row of a column group a cycle
+   * - Host drain
+     - 131,072
+     - 16 x 2,048 bytes at one byte a ``clkout_host`` cycle (4 core cycles)
+   * - Block latency limit
+     - 200,000
+     - last byte in to last user byte out, worst-case correctable block
+   * - Left for sweep, key equations, write-back, start-up
+     - about 65,000
+     - 200,000 less the drain, less the PI finish of the last row and the
+       descrambler and EDC start-up
+   * - Wobble latency
+     - 6 (limit 8)
+     - wobble sample input register to laser-code output register
+
+A sweep at other lane counts takes 208 x ceil(182/``PO_LANES``) cycles: 9,568
+at 4 lanes, 6,448 at 6 and 3,328 at 12. The key equation and correction of
+column group k must finish within the 208 cycles of group k+1's sweep in the
+worst-case correctable block (every column with 16 erasures), so the decode
+ends about one group after the last sweep read. The erasure locator is common
+to all columns and is built once per block before the sweep.
+
+A buffer is busy for decode and drain, about 136,000 cycles, against a block
+time of about 313,000. The host can therefore hold ``so_ready`` low for about
+175,000 core cycles (1.6 ms) in each block time at 8x before a block is
+dropped.
+
+The wobble path is fixed at six core cycles, because the capture on phase 2
+is followed by the launch on phase 0 exactly six edges later.
+
+.. list-table:: Wobble pipeline (edge 0 is the capture of ``wb_data``)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Register loaded
+   * - 0
+     - ``wb_data`` input register
+   * - 1
+     - DC removal output
+   * - 2
+     - band-pass output
+   * - 3
+     - phase detector
+   * - 4
+     - loop filter
+   * - 5
+     - NCO phase
+   * - 6
+     - ``ld_code`` output register (launch phase)
+
+Every stage loads on every core cycle, and samples carry a valid bit. Firmware
+calibrates this delay once as a constant, so it must not change with speed,
+mode or lane count.
+
+Write timing and edge resolution
+--------------------------------
+
+``ld_code`` carries a two-bit level for each eighth of the ``clkout_ld``
+period, so a slot is half a core cycle (4.717 ns) and fixed in time. Slot
+edges follow the NCO phase. The level of a slot is the strategy waveform
+sampled at the NCO phase of that slot, truncated to eighths of a channel bit
+(T). The edge resolution is therefore one slot, and its size in T grows with
+speed.
+
+.. list-table:: Edge resolution
+   :header-rows: 1
+   :widths: 14 20 22 44
+
+   * - Speed
+     - T
+     - Slot in T
+     - What the strategy table can express
+   * - 1x
+     - 38.2 ns
+     - 0.12 (about T/8)
+     - every field at its full T/8 step
+   * - 2.4x
+     - 15.9 ns
+     - 0.30
+     - edges to about T/3
+   * - 4x
+     - 9.56 ns
+     - 0.49
+     - edges to about T/2
+   * - 8x
+     - 4.78 ns
+     - 0.99
+     - one level per channel bit, sampled at a slowly drifting point in the
+       bit
+
+At 8x the table can express only whole channel bits. A first pulse delay or
+width, a multipulse width or a cooling time that is not a whole number of T
+shows in a slot only when the slot's sampling point falls inside it. The
+multipulse width field is at most 7/8 T, so at 8x a multipulse train appears
+only at those sampling points, and a strategy for 8x should use no
+multipulses.
+
+The slot grid and the channel-bit grid also slip against each other. A slot
+is 1.3% shorter than T at 8x, so one channel bit in about 77 maps to two
+slots. A mark that spans a slip gets one slot more, and a 3T mark then lasts
+four slots (18.9 ns against 14.3 ns). This is an open case of the design
+review. We keep the slot code, because the laser driver samples on
+``clkout_ld``, and a code on the channel-bit grid would need a forwarded
+channel-bit clock of 209 MHz at 8x.
+
+Pinout
+------
+
+Every signal passes a kit I/O cell: ``sg13g2_IOPadIn`` for inputs,
+``sg13g2_IOPadOut16mA`` for outputs and ``sg13g2_IOPadOut30mA`` for the three
+forwarded clocks. Core supply enters through six ``sg13g2_IOPadVdd`` and six
+``sg13g2_IOPadVss``, one pair each on west and east and two pairs each on
+north and south. One ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss`` pair on
+the west and one on the east feed the pad ring, because most outputs switch on
+those sides.
+
+.. list-table:: Pads by side
+   :header-rows: 1
+   :widths: 10 50 14 14 12
+
+   * - Side
+     - Signals
+     - Signal pads
+     - Supply pads
+     - Total
+   * - West
+     - ``wb_data[9:0]``, ``clkout_adc``, ``rc_clk``, ``rc_data[7:0]``,
+       ``rc_valid``, ``rc_sync``
+     - 22
+     - 4
+     - 26
+   * - East
+     - ``ld_code[15:0]``, ``clkout_ld``, ``so_data[7:0]``, ``so_valid``,
+       ``so_ready``
+     - 27
+     - 4
+     - 31
+   * - North
+     - ``wr_data[7:0]``, ``wr_valid``, ``wr_ready``, ``clkout_host``,
+       ``spi_sck``, ``spi_csn``, ``spi_mosi``, ``spi_miso``
+     - 15
+     - 4
+     - 19
+   * - South
+     - ``clk_core``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``,
+       ``scan_out[3:0]``
+     - 12
+     - 4
+     - 16
+   * - All
+     -
+     - 76
+     - 16
+     - 92
+
+The floorplan script sets the exact order. Along each side the pads follow
+the data flow, so that each interface is contiguous, its forwarded clock sits
+in or beside its group, and the supply pads are spread along the side.
+
+- West, from north to south: the wobble ADC group (``wb_data`` and
+  ``clkout_adc``) opposite the wobble front end, then the read-channel group
+  with ``rc_clk`` in its middle, opposite ``rc_capture`` and the PI decoder.
+- East, from north to south: the laser-driver group (``ld_code`` and
+  ``clkout_ld``) at the north end, where the wobble-to-laser path arrives from
+  the north band, then the sector stream opposite the output strip.
+- North, from west to east: SPI above the register map, then the host write
+  words, with ``clkout_host`` at the east end near the sector stream, which is
+  on the same clock.
+- South: ``clk_core`` at the middle of the side below the spine, where the
+  clock tree starts, ``rst_n``, ``test_mode`` and ``scan_en`` beside it, and
+  the scan ports in pairs toward the corners.
+
+Floorplan
+---------
+
+The outline is fixed at RTL freeze from the synthesized scan netlist at the
+starting utilization of 52%, or by the pad ring where that is larger. The
+plan figures below are the estimate until then.
+
+.. list-table:: Outline estimate
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Value
+     - Derivation
+   * - Macros
+     - 2.64 mm2
+     - 10 x 784.48 um x 336.46 um
+   * - Cells
+     - 0.72 mm2
+     - 7,000 scan flops at 64 um2 and 27,000 others at about 10 um2
+   * - Core
+     - 2.54 mm square
+     - (2.64 + 0.72) mm2 at 52% is 6.46 mm2
+   * - Die
+     - 3.24 mm square
+     - core plus 350 um a side for the 180 um I/O row, the core ring, bond
+       pads and seal ring
+   * - Pad-limited side
+     - about 2.9 mm
+     - 31 pads of 80 um on the east plus two 180 um corners, so the die is
+       core-limited
+
+The clock tree and timing repair will add 15 to 20% to the cell area, which
+the 48% of the core left free absorbs.
+
+The macros fill most of the core and block Metal1 to Metal4. Signals route on
+Metal1 to Metal5, and Metal5 runs east-west, so a signal can cross the macro
+field east-west on Metal5 but never north-south.
+
+::
+
+   +--------------------------------------------------------------+
+   | north band: SPI, host words, write strategy, register map    |
+   +--------+-------------------+-------+-------------------+-----+
+   | west   | buffer 0          | spine | buffer 1          | east|
+   | wobble | 5 macros stacked  | bank  | 5 macros stacked  | so  |
+   | ADIP   | pin edges facing  | mux   | pin edges facing  | EDC |
+   | rc, PI | 3 channels        | PO    | 3 channels        | ld  |
+   |        |                   | MBIST |                   |     |
+   +--------+-------------------+-------+-------------------+-----+
+   | south band: clock, reset, phase counter, scan ports          |
+   +--------------------------------------------------------------+
+
+- Each column stacks five macros with their long edges east-west. Their 350
+  signal pins are on Metal2 along one long edge, so pairs are mirrored to face
+  a shared channel of 120 um, and back edges abut with a gap for the grid.
+  Five macros of 336.46 um and three channels make a column about 2.03 mm
+  tall.
+- A channel carries the buffer's shared write bus, the read buses of the
+  macros facing it and the BIST controls, on about half of its Metal3 and
+  Metal5 tracks. The read registers of each macro are placed in its channel.
+- The spine between the columns carries the PO decoder, the bank multiplexers
+  and the MBIST controller, and gives the north-south routes that the macros
+  block.
+- The wobble-to-laser path runs from the west strip through the north band to
+  the east, with its pipeline registers placed along the band.
+- Soft blockages keep the placer out of the channel mouths.
+- The forwarded-clock registers and the interface registers of the 26.5 MHz
+  ports are placed at their pads.
+
+The flow finds the macros by cell master and the pads by port name, and the
+design is flat, so no flat-timing script across a hierarchy is needed.
+
+Power grid
+----------
+
+A core ring on TopMetal1 and TopMetal2 inside the pad ring is fed by the
+twelve core supply pads. Straps run TopMetal1 north-south and TopMetal2
+east-west over the logic, down to the Metal1 rails. Over the macros, Metal5
+straps cross the macros' Metal4 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and
+join TopMetal1. ``VDDARRAY!`` is tied to the core VDD.
+
+Peak power is an 8x read in which a worst-case correctable block decodes while
+the other buffer fills and the host drains. The sustained testbench run gives
+its activity.
+
+- Static IR drop is limited to 2% per rail at 1.25 times peak power. Drop is
+  linear in current, so the limit at the workload's own power is 2% / 1.25 =
+  1.6%, and that is the figure the sign-off holds.
+- Core supply current density is limited to 70% of the technology LEF's DC
+  limit at 1.25 times peak power, which is 56% at the workload's power. Our
+  own script checks it on the routed grid.
+- The design is flat, so the whole 2% belongs to this level.
+
+The 40,000-cycle window that defines peak power holds the whole decode and the
+start of the drain, and its average dilutes the decode phase. IR drop and
+current density are therefore checked with the decode phase's own activity
+window (the other buffer filling), and the 40,000-cycle figure is reported
+beside it for throughput. The SRAM power comes from the kit's Liberty, which
+has no internal grid, so drop inside the macros is not included.
+
+Scan
+----
+
+Every flop is a scan flop. The flow stitches four chains by placement and
+balances them to within one flop, as the reference "Chip DFT simulation: scan chains and ATPG test in detail"
+recommends in its section "Scan chain structure and principle", under the
+scan chain connection rules. That section allows chains to differ by up to
+10%, and we hold them closer. With about 7,000 flops a chain holds about 1,750,
+inside the 1,000 to 2,000 flops that the same rules suggest, and one load
+takes 88 us at 20 MHz. The reference is published in Chinese, as
+"芯片DFT仿真技术:扫描链与ATPG测试详解", section "扫描链结构与原理".
+
+- ``scan_in[3:0]`` and ``scan_out[3:0]`` are on the south. ``scan_out`` is
+  tied 0 in the RTL, and the flow connects it to the chain ends.
+- In ``shift`` the ``rc_clk`` and ``spi_sck`` flops shift on ``clk_core``
+  through the test clock multiplexers, and the clock gates are open through
+  their test enable.
+- No chain ends on a synchronizer's first stage.
+- The scan shift simulation runs every chain on the final netlist with a
+  pattern that puts 0 and 1 through every synchronizer stage.
+
+MBIST
+-----
+
+``mbist_controller`` runs march C- through the BIST ports on one macro at a
+time: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). A pass
+is 10 operations over 1,024 addresses, 10,240 cycles, so the ten macros take
+about 102,400 cycles (0.97 ms) with a few cycles between macros. All ten at
+once would draw about 107 mW in the macros, ten times the decode peak at which
+the grid is checked, so an assertion holds that at most one macro's BIST memory
+enable is high in any cycle.
+
+- SPI starts it with MBIST_CONTROL, which is accepted only while the read path
+  is in reset and MBIST is idle. Otherwise the write is ignored.
+- The wrapper builds A_BIST_DIN and A_BIST_BM from one background bit, since
+  march C- uses solid backgrounds, and compares A_DOUT with the expected
+  background one cycle after each BIST read. Each wrapper holds a sticky fail
+  flag.
+- The wrapper holds A_MEN and A_BIST_MEN low for one cycle on either side of
+  a change of A_BIST_EN, and one gated clock drives both A_CLK and
+  A_BIST_CLK, since the Liberty times A_DOUT from A_CLK only.
+- STATUS shows running and done, MBIST_PASS and MBIST_FAIL give a bit per
+  macro.
+
+A final-netlist simulation shows every SRAM passing, and a planted stuck bit
+in the SRAM model shows a fail.
+
+Verification plan
+-----------------
+
+This plan and the reference model in ``model/`` come before the RTL. The
+self-checking top-level testbench is written from this plan and the interface
+document by someone other than the RTL's authors. It drives the ports only and
+reads the registers over SPI.
+
+The run list below is the target. Runs not yet in the testbench are marked.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks
+   * - (to be completed)
+     -
+
+Flow
+----
+
+The flow is our own Yosys and OpenROAD Tcl, one script per stage with a
+checkpoint, driven by make. CI runs the lock, design and bench checks with
+mutants, the flow through global placement, and the early sign-off on the
+placed database.

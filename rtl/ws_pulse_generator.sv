@@ -1,0 +1,277 @@
+// Write pulse levels for eight slots per clkout_ld period, timed against the NCO phase.
+module ws_pulse_generator (
+  input  logic         clk,
+  input  logic         rst_n,              // write_rst_n
+  input  logic         test_enable,
+  input  logic         write_enable,
+
+  input  logic [31:0]  nco_phase,          // E5
+  input  logic [31:0]  nco_increment,      // E4, added to nco_phase at the next edge
+  input  logic [31:0]  nco_frequency,      // NCO_FREQ, sets the slot spacing
+  input  logic [371:0] strategy_decoded,
+
+  input  logic [15:0]  channel_bits,
+  input  logic [4:0]   channel_count,
+  output logic [1:0]   channel_take,
+
+  output logic [15:0]  code_next,          // combinational from nco_phase, for the ld_code register
+
+  input  logic         underrun_clear,
+  input  logic         run_length_clear,
+  output logic         write_underrun,
+  output logic         run_length_error
+);
+
+  // The bit pipeline covers channel bits c to c+27, where c is the whole-T part of nco_phase.
+  // Bits c to c+7 hold finished waveforms, c+8 to c+10 hold mark descriptors, and the raw bits
+  // of c+8 to c+27 give the run length of a mark that starts at c+11 to c+13.
+  localparam int WINDOW = 8;
+  localparam int DESCRIPTORS = 3;
+  localparam int LOOKAHEAD = 20;
+
+  logic                         gclk;
+  logic                         pipeline_active;
+  logic [32:0]                  phase_sum;
+  logic [1:0]                   advance;
+  logic                         underrun_event;
+  logic                         run_length_event;
+  logic [LOOKAHEAD-1:0]         bits;                // bit j is channel bit c+8+j
+  logic [DESCRIPTORS-1:0]       descriptor_active;
+  logic [DESCRIPTORS-1:0][4:0]  descriptor_distance; // bits since the mark start
+  logic [DESCRIPTORS-1:0][3:0]  descriptor_entry;    // strategy entry, run length - 3
+  logic [WINDOW-1:0][15:0]      window;              // eight 2-bit levels of channel bit c+j
+  logic [7:0][30:0]             slot_offset;         // k times NCO_FREQ
+
+  // CLOCK GATE
+  // One more clocked cycle after write_enable falls clears the pipeline.
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (write_enable || pipeline_active || underrun_clear || run_length_clear),
+    .test_enable(test_enable),
+    .gated_clk  (gclk)
+  );
+
+  // BIT ADVANCE
+  // Whole bits that nco_phase crosses at the next edge. More than 3 T per core cycle is beyond
+  // the write path and saturates.
+  assign phase_sum = {6'd0, nco_phase[26:0]} + {1'b0, nco_increment};
+  assign advance = (phase_sum[32:27] > 6'd3) ? 2'd3 : phase_sum[28:27];
+
+  assign channel_take = !write_enable ? 2'd0
+                      : (5'(advance) > channel_count) ? channel_count[1:0]
+                      : advance;
+  assign underrun_event = write_enable && (5'(advance) > channel_count);
+
+  // SLOT OFFSETS
+  // NCO_FREQ is static while writing, so its multiples are registered here.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_offset <= '0;
+    end else begin
+      slot_offset[0] <= '0;
+      slot_offset[1] <= 31'(nco_frequency[27:0]);
+      slot_offset[2] <= 31'(nco_frequency[27:0]) << 1;
+      slot_offset[3] <= 31'(nco_frequency[27:0]) + (31'(nco_frequency[27:0]) << 1);
+      slot_offset[4] <= 31'(nco_frequency[27:0]) << 2;
+      slot_offset[5] <= 31'(nco_frequency[27:0]) + (31'(nco_frequency[27:0]) << 2);
+      slot_offset[6] <= (31'(nco_frequency[27:0]) << 1) + (31'(nco_frequency[27:0]) << 2);
+      slot_offset[7] <= (31'(nco_frequency[27:0]) << 3) - 31'(nco_frequency[27:0]);
+    end
+  end
+
+  // SLOT LEVELS
+  // Slot k is at nco_phase + k * NCO_FREQ / 2. The sum is formed at twice the scale so that
+  // the half step stays exact, and bits 31:25 give the eighth of T counted from bit c.
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+    logic [31:0] slot_sum;
+    logic [6:0]  slot_eighth;
+    logic [15:0] slot_bit;
+
+    assign slot_sum = {4'd0, nco_phase[26:0], 1'b0} + {1'b0, slot_offset[slot]};
+    assign slot_eighth = slot_sum[31:25];
+    assign slot_bit = window[slot_eighth[5:3]];
+    assign code_next[2*slot +: 2] = (!write_enable || slot_eighth[6]) ? 2'd0 : slot_bit[2*slot_eighth[2:0] +: 2];
+  end
+
+  // MARK DESCRIPTORS
+  // A mark starts on a 1 after a 0. Its run length, saturated at 15, picks the strategy entry,
+  // out-of-range lengths use the nearest entry and set the sticky status.
+  logic [DESCRIPTORS-1:0]       new_active;
+  logic [DESCRIPTORS-1:0][4:0]  new_distance;
+  logic [DESCRIPTORS-1:0][3:0]  new_entry;
+  logic [DESCRIPTORS-1:0]       new_out_of_range;
+
+  always_comb begin
+    logic       previous_active;
+    logic [4:0] previous_distance;
+    logic [3:0] previous_entry;
+    logic       start;
+    logic [3:0] run_length;
+    logic       counting;
+    logic [3:0] entry;
+
+    previous_active = descriptor_active[DESCRIPTORS-1];
+    previous_distance = descriptor_distance[DESCRIPTORS-1];
+    previous_entry = descriptor_entry[DESCRIPTORS-1];
+
+    for (int i = 0; i < DESCRIPTORS; i++) begin
+      start = bits[3+i] && !bits[2+i];
+
+      run_length = '0;
+      counting = 1'b1;
+      for (int j = 0; j < 15; j++) begin
+        if (counting && bits[3+i+j]) begin
+          run_length = run_length + 4'd1;
+        end else begin
+          counting = 1'b0;
+        end
+      end
+
+      if (run_length < 4'd3) begin
+        entry = 4'd0;
+      end else if (run_length > 4'd14) begin
+        entry = 4'd11;
+      end else begin
+        entry = run_length - 4'd3;
+      end
+
+      // a space of 1T or 2T before the mark also counts as out of range
+      new_out_of_range[i] = start && (run_length < 4'd3 || run_length > 4'd14 || bits[1+i] || bits[i]);
+
+      if (start) begin
+        new_active[i] = 1'b1;
+        new_distance[i] = '0;
+        new_entry[i] = entry;
+      end else begin
+        new_active[i] = previous_active;
+        new_distance[i] = (previous_distance == 5'd31) ? 5'd31 : previous_distance + 5'd1;
+        new_entry[i] = previous_entry;
+      end
+
+      previous_active = new_active[i];
+      previous_distance = new_distance[i];
+      previous_entry = new_entry[i];
+    end
+  end
+
+  // BIT WAVEFORMS
+  // Levels: 0 erase, 1 write, 2 bottom, 3 cooling.
+  function automatic logic [15:0] bit_waveform(input logic active, input logic [4:0] distance,
+                                               input logic [30:0] params);
+    logic [2:0] delay;
+    logic [4:0] first_end;
+    logic [3:0] multipulse_count;
+    logic [2:0] multipulse_width;
+    logic [7:0] pulse_end;
+    logic [7:0] cooling_end;
+    logic [7:0] time_eighths;
+    logic       in_first;
+    logic       in_train;
+    logic [15:0] levels;
+
+    {cooling_end, pulse_end, multipulse_width, multipulse_count, first_end, delay} = params;
+    levels = '0;
+    for (int eighth = 0; eighth < 8; eighth++) begin
+      time_eighths = {distance, 3'(eighth)};
+      in_first = (time_eighths >= 8'(delay)) && (time_eighths < 8'(first_end));
+      in_train = (distance != 5'd0) && (distance <= 5'(multipulse_count)) && (3'(eighth) < multipulse_width);
+      if (!active) begin
+        levels[2*eighth +: 2] = 2'd0;
+      end else if (in_first || in_train) begin
+        levels[2*eighth +: 2] = 2'd1;
+      end else if (time_eighths < pulse_end) begin
+        levels[2*eighth +: 2] = 2'd2;
+      end else if (time_eighths < cooling_end) begin
+        levels[2*eighth +: 2] = 2'd3;
+      end else begin
+        levels[2*eighth +: 2] = 2'd0;
+      end
+    end
+    return levels;
+  endfunction
+
+  logic [DESCRIPTORS-1:0][15:0] descriptor_waveform;
+
+  for (genvar i = 0; i < DESCRIPTORS; i++) begin : g_waveform
+    assign descriptor_waveform[i] = bit_waveform(descriptor_active[i], descriptor_distance[i],
+                                                 strategy_decoded[31*descriptor_entry[i] +: 31]);
+  end
+
+  // PIPELINE SHIFT
+  // Every stage moves by the bit advance. Bits beyond the serializer count enter as spaces.
+  logic [2:0] incoming;
+  int         step;
+
+  assign step = int'(advance);
+
+  assign incoming[0] = (channel_take > 2'd0) && channel_bits[15];
+  assign incoming[1] = (channel_take > 2'd1) && channel_bits[14];
+  assign incoming[2] = (channel_take > 2'd2) && channel_bits[13];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipeline_active <= 1'b0;
+      bits <= '0;
+      descriptor_active <= '0;
+      descriptor_distance <= '1;
+      descriptor_entry <= '0;
+      window <= '0;
+    end else if (!write_enable) begin
+      pipeline_active <= 1'b0;
+      bits <= '0;
+      descriptor_active <= '0;
+      descriptor_distance <= '1;
+      descriptor_entry <= '0;
+      window <= '0;
+    end else begin
+      pipeline_active <= 1'b1;
+      for (int j = 0; j < LOOKAHEAD; j++) begin
+        if (j + step < LOOKAHEAD) begin
+          bits[j] <= bits[j+step];
+        end else begin
+          bits[j] <= incoming[j+step-LOOKAHEAD];
+        end
+      end
+      for (int j = 0; j < DESCRIPTORS; j++) begin
+        if (j + step < DESCRIPTORS) begin
+          descriptor_active[j] <= descriptor_active[j+step];
+          descriptor_distance[j] <= descriptor_distance[j+step];
+          descriptor_entry[j] <= descriptor_entry[j+step];
+        end else begin
+          descriptor_active[j] <= new_active[j+step-DESCRIPTORS];
+          descriptor_distance[j] <= new_distance[j+step-DESCRIPTORS];
+          descriptor_entry[j] <= new_entry[j+step-DESCRIPTORS];
+        end
+      end
+      for (int j = 0; j < WINDOW; j++) begin
+        if (j + step < WINDOW) begin
+          window[j] <= window[j+step];
+        end else begin
+          window[j] <= descriptor_waveform[j+step-WINDOW];
+        end
+      end
+    end
+  end
+
+  // STICKY STATUS
+  always_comb begin
+    run_length_event = 1'b0;
+    for (int i = 0; i < DESCRIPTORS; i++) begin
+      if (2'(i) < advance && new_out_of_range[i]) begin
+        run_length_event = 1'b1;
+      end
+    end
+    run_length_event = run_length_event && write_enable;
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_underrun <= 1'b0;
+      run_length_error <= 1'b0;
+    end else begin
+      write_underrun <= (write_underrun && !underrun_clear) || underrun_event;
+      run_length_error <= (run_length_error && !run_length_clear) || run_length_event;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1245 @@
+`timescale 1ns/1ps
+
+module bolus_tb;
+
+  // REGISTER MAP
+  localparam logic [6:0] REG_ID             = 7'h00;
+  localparam logic [6:0] REG_CONTROL        = 7'h01;
+  localparam logic [6:0] REG_STATUS         = 7'h02;
+  localparam logic [6:0] REG_MBIST_CONTROL  = 7'h03;
+  localparam logic [6:0] REG_MBIST_PASS     = 7'h04;
+  localparam logic [6:0] REG_MBIST_FAIL     = 7'h05;
+  localparam logic [6:0] REG_BLOCK_SEQUENCE = 7'h06;
+  localparam logic [6:0] REG_EDC_FAIL       = 7'h07;
+  localparam logic [6:0] REG_PO_FAILED      = 7'h08;
+  localparam logic [6:0] REG_PI_ERASURES    = 7'h09;
+  localparam logic [6:0] REG_DROPPED_BLOCKS = 7'h0A;
+  localparam logic [6:0] REG_PO_SWEEP       = 7'h0B;   // requested, see the verification notes
+  localparam logic [6:0] REG_NCO_FREQ_HI    = 7'h0C;
+  localparam logic [6:0] REG_NCO_FREQ_LO    = 7'h0D;
+  localparam logic [6:0] REG_LOOP_GAIN      = 7'h0E;
+  localparam logic [6:0] REG_ADIP_STATUS    = 7'h0F;
+  localparam logic [6:0] REG_ADIP_DATA_HI   = 7'h10;
+  localparam logic [6:0] REG_ADIP_DATA_LO   = 7'h11;
+  localparam logic [6:0] REG_STRATEGY_3T    = 7'h12;
+
+  localparam logic [15:0] CONTROL_READ_RESET   = 16'h0001;
+  localparam logic [15:0] CONTROL_WRITE_RESET  = 16'h0002;
+  localparam logic [15:0] CONTROL_WOBBLE_RESET = 16'h0004;
+  localparam logic [15:0] CONTROL_SPEED_8X     = 16'h0008;
+  localparam logic [15:0] CONTROL_WRITE_ENABLE = 16'h0010;
+  localparam logic [15:0] CONTROL_PROBE        = 16'h0020;
+
+  localparam int STATUS_READ_RESET    = 0;
+  localparam int STATUS_RC_RESET      = 1;
+  localparam int STATUS_OVERRUN       = 2;
+  localparam int STATUS_PLL_LOCK      = 3;
+  localparam int STATUS_MBIST_RUNNING = 4;
+  localparam int STATUS_MBIST_DONE    = 5;
+  localparam int STATUS_WRITE_RESET   = 6;
+  localparam int STATUS_WOBBLE_RESET  = 7;
+  localparam int STATUS_DECODE_BUSY   = 8;
+  localparam int STATUS_DRAIN_BUSY    = 9;
+  localparam int STATUS_UNDERRUN      = 10;
+  localparam int STATUS_RUN_RANGE     = 11;
+
+  // NCO increments: the contract's 1x value, and 1x/8x values with a zero
+  // low half so that probe codes give the whole phase
+  localparam logic [31:0] NCO_1X       = 32'h01F9_6E52;
+  localparam logic [31:0] NCO_8X       = 32'h0FCB_7292;
+  localparam logic [15:0] NCO_1X_EVEN  = 16'h01FA;
+  localparam logic [15:0] NCO_8X_EVEN  = 16'h0FD0;
+
+  localparam int WOBBLE_LATENCY = 6;
+  localparam int WOBBLE_LATENCY_LIMIT = 8;
+
+  // TEST CASES
+  localparam int BLOCK_BYTES = 37856;
+  localparam int USER_BYTES = 32768;
+  localparam int BLOCK_WORST = 0;
+  localparam int BLOCK_CLEAN = 1;
+  localparam int BLOCK_PO_FAIL = 2;
+  localparam int BLOCK_PI_MANY = 3;
+  localparam int ADIP_WORDS = 5;
+  localparam int STREAM_BYTES = 1024;
+  localparam int STREAM_BITS = 8 * STREAM_BYTES;
+  localparam int STRATEGY_CHECKS = 3000;
+
+  logic [7:0]  block_in [0:4*BLOCK_BYTES-1];
+  logic [7:0]  block_out [0:4*USER_BYTES-1];
+  logic [15:0] block_status [0:11];                // EDC_FAIL, PO_FAILED, PI_ERASURES per block
+  logic [51:0] adip_words [0:ADIP_WORDS-1];
+  logic [39:0] adip_expect [0:ADIP_WORDS-1];       // uncorrectable, count, data
+  logic [15:0] strategy_table [0:11];
+  logic [7:0]  strategy_stream [0:STREAM_BYTES-1];
+  logic [27:0] strategy_check [0:STRATEGY_CHECKS-1];
+
+  initial begin
+    $readmemh("tests/cases/block_worst.hex", block_in, 0 * BLOCK_BYTES, 1 * BLOCK_BYTES - 1);
+    $readmemh("tests/cases/block_clean.hex", block_in, 1 * BLOCK_BYTES, 2 * BLOCK_BYTES - 1);
+    $readmemh("tests/cases/block_po_fail.hex", block_in, 2 * BLOCK_BYTES, 3 * BLOCK_BYTES - 1);
+    $readmemh("tests/cases/block_pi_many.hex", block_in, 3 * BLOCK_BYTES, 4 * BLOCK_BYTES - 1);
+    $readmemh("tests/cases/block_worst_out.hex", block_out, 0 * USER_BYTES, 1 * USER_BYTES - 1);
+    $readmemh("tests/cases/block_clean_out.hex", block_out, 1 * USER_BYTES, 2 * USER_BYTES - 1);
+    $readmemh("tests/cases/block_po_fail_out.hex", block_out, 2 * USER_BYTES, 3 * USER_BYTES - 1);
+    $readmemh("tests/cases/block_pi_many_out.hex", block_out, 3 * USER_BYTES, 4 * USER_BYTES - 1);
+    $readmemh("tests/cases/block_status.hex", block_status);
+    $readmemh("tests/cases/adip_words.hex", adip_words);
+    $readmemh("tests/cases/adip_expect.hex", adip_expect);
+    $readmemh("tests/cases/strategy_table.hex", strategy_table);
+    $readmemh("tests/cases/strategy_stream.hex", strategy_stream);
+    $readmemh("tests/cases/strategy_check.hex", strategy_check);
+  end
+
+  // PINS
+  logic              clk_core = 1'b0;
+  logic              rst_n = 1'b0;
+  logic              test_mode = 1'b0;
+  logic              scan_en = 1'b0;
+  logic [3:0]        scan_in = 4'h0;
+  logic [3:0]        scan_out;
+  logic [9:0]        wb_data = 10'h000;
+  logic              clkout_adc;
+  logic              rc_clk = 1'b0;
+  logic [7:0]        rc_data = 8'h00;
+  logic              rc_valid = 1'b0;
+  logic              rc_sync = 1'b0;
+  logic [15:0]       ld_code;
+  logic              clkout_ld;
+  logic [7:0]        so_data;
+  logic              so_valid;
+  logic              so_ready = 1'b0;
+  logic [7:0]        wr_data = 8'h00;
+  logic              wr_valid = 1'b0;
+  logic              wr_ready;
+  logic              clkout_host;
+  logic              spi_sck = 1'b0;
+  logic              spi_csn = 1'b1;
+  logic              spi_mosi = 1'b0;
+  logic              spi_miso;
+
+  bolus_chip dut (
+    .wb_data     (wb_data),
+    .clkout_adc  (clkout_adc),
+    .rc_clk      (rc_clk),
+    .rc_data     (rc_data),
+    .rc_valid    (rc_valid),
+    .rc_sync     (rc_sync),
+    .ld_code     (ld_code),
+    .clkout_ld   (clkout_ld),
+    .so_data     (so_data),
+    .so_valid    (so_valid),
+    .so_ready    (so_ready),
+    .wr_data     (wr_data),
+    .wr_valid    (wr_valid),
+    .wr_ready    (wr_ready),
+    .clkout_host (clkout_host),
+    .spi_sck     (spi_sck),
+    .spi_csn     (spi_csn),
+    .spi_mosi    (spi_mosi),
+    .spi_miso    (spi_miso),
+    .clk_core    (clk_core),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // BENCH STATE
+  string   test_name = "workload";
+  real     period_ns = 9.434;
+  real     rc_period_ns = 71.43;
+  real     board_delay_ns = 3.0;
+  bit      rc_clock_run = 1'b1;
+  int      errors = 0;
+  longint  cycle = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 30) $display("ERROR %0.1f ns: %s", $realtime, message);
+  endtask
+
+  function automatic longint cycles_between(input realtime first, input realtime last);
+    return longint'((last - first) / period_ns + 0.5);
+  endfunction
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  always @(posedge clk_core) cycle <= cycle + 1;
+
+  initial begin
+    forever begin
+      if (rc_clock_run) begin
+        #(rc_period_ns / 2.0);
+        rc_clk = ~rc_clk;
+      end else begin
+        #(period_ns);
+      end
+    end
+  end
+
+  // INTERFACE PHASE MONITOR
+  // Samples at the falling core edge, so each value is the one after the rising edge.
+  bit          phase_check = 1'b0;
+  logic [2:0]  host_history = 3'b000;
+  logic [2:0]  ld_history = 3'b000;
+  logic [15:0] ld_previous = 16'h0000;
+  logic [8:0]  so_previous = 9'h000;
+  logic        wr_ready_previous = 1'b0;
+  longint      last_rise = 0;
+  int          reset_cycles = 0;
+
+  always @(negedge clk_core) begin
+    host_history = {host_history[1:0], clkout_host};
+    ld_history = {ld_history[1:0], clkout_ld};
+    if (phase_check) begin
+      if (clkout_adc !== clkout_host || clkout_ld !== clkout_host)
+        fail("forwarded clocks differ");
+      if (host_history[1:0] == 2'b01) begin
+        if (last_rise != 0 && cycle - last_rise != 4)
+          fail($sformatf("clkout_host period %0d core cycles", cycle - last_rise));
+        last_rise = cycle;
+      end
+      if ({so_valid, so_data} !== so_previous && host_history[2:1] != 2'b01)
+        fail("so_data/so_valid changed off the launch phase");
+      if (wr_ready !== wr_ready_previous && host_history[2:1] != 2'b01)
+        fail("wr_ready changed off the launch phase");
+      if (ld_code !== ld_previous && ld_history[2:1] != 2'b01)
+        fail("ld_code changed off the launch phase");
+    end else begin
+      last_rise = 0;
+    end
+    if (!rst_n) begin
+      reset_cycles++;
+      if (reset_cycles > 3 && (so_valid !== 1'b0 || wr_ready !== 1'b0 || ld_code !== 16'h0000))
+        fail("outputs not at their reset values while rst_n is low");
+    end else begin
+      reset_cycles = 0;
+    end
+    ld_previous = ld_code;
+    so_previous = {so_valid, so_data};
+    wr_ready_previous = wr_ready;
+  end
+
+  // SPI MASTER
+  // Mode 0 at 20 MHz, spi_csn rises half a period after the last rising edge.
+  real     spi_half_ns = 25.0;
+  real     spi_gap_ns = 150.0;
+  realtime spi_sample_ns = 0;
+
+  task automatic spi_access(input bit read, input logic [6:0] address, input logic [15:0] write_data,
+                            output logic [15:0] read_data);
+    logic [31:0] frame;
+    int          edges;
+    edges = read ? 32 : 24;
+    frame = read ? {1'b1, address, 24'h000000} : {1'b0, address, write_data, 8'h00};
+    read_data = 16'h0000;
+    spi_csn = 1'b0;
+    for (int edge_count = 1; edge_count <= edges; edge_count++) begin
+      spi_mosi = frame[32 - edge_count];
+      #(spi_half_ns);
+      if (read && edge_count >= 17) read_data[32 - edge_count] = spi_miso;
+      if (edge_count == 9) spi_sample_ns = $realtime;
+      spi_sck = 1'b1;
+      #(spi_half_ns);
+      if (edge_count < edges) spi_sck = 1'b0;
+    end
+    spi_sck = 1'b0;
+    spi_csn = 1'b1;
+    spi_mosi = 1'b0;
+    #(spi_gap_ns);
+  endtask
+
+  task automatic spi_write(input logic [6:0] address, input logic [15:0] data);
+    logic [15:0] unused;
+    spi_access(1'b0, address, data, unused);
+  endtask
+
+  task automatic spi_read(input logic [6:0] address, output logic [15:0] data);
+    spi_access(1'b1, address, 16'h0000, data);
+  endtask
+
+  task automatic spi_expect(input logic [6:0] address, input logic [15:0] expected, input logic [15:0] mask,
+                            input string what);
+    logic [15:0] data;
+    spi_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: register %02h reads %04h, expected %04h (mask %04h)", what, address, data, expected, mask));
+  endtask
+
+  task automatic status_wait(input int bit_index, input logic value, input longint limit_cycles, input string what);
+    logic [15:0] status;
+    longint      start;
+    start = cycle;
+    forever begin
+      spi_read(REG_STATUS, status);
+      if (status[bit_index] === value) break;
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%s: STATUS bit %0d not %0d after %0d cycles (STATUS %04h)", what, bit_index, value, limit_cycles, status));
+        break;
+      end
+    end
+  endtask
+
+  // Waits for a clkout_host rising edge, then `offset` core cycles.
+  task automatic align_phase(input int offset);
+    @(posedge clkout_host);
+    repeat (offset) @(posedge clk_core);
+    #1;
+  endtask
+
+  // READ CHANNEL
+  int      rc_queue[$];
+  bit      rc_abort = 1'b0;
+  bit      rc_busy = 1'b0;
+  int      rc_blocks_sent = 0;
+  realtime rc_last_byte_ns = 0;
+
+  initial begin
+    forever begin
+      int block;
+      wait (rc_queue.size() > 0);
+      block = rc_queue.pop_front();
+      rc_busy = 1'b1;
+      for (int i = 0; i < BLOCK_BYTES; i++) begin
+        @(negedge rc_clk);
+        if (rc_abort) break;
+        rc_data = block_in[block * BLOCK_BYTES + i];
+        rc_valid = 1'b1;
+        rc_sync = (i == 0);
+        if (i == BLOCK_BYTES - 1) begin
+          @(posedge rc_clk);
+          rc_last_byte_ns = $realtime;
+        end
+      end
+      @(negedge rc_clk);
+      rc_valid = 1'b0;
+      rc_sync = 1'b0;
+      if (!rc_abort) rc_blocks_sent++;
+      rc_abort = 1'b0;
+      rc_busy = 1'b0;
+    end
+  end
+
+  task automatic rc_stop_block();
+    if (rc_busy) begin
+      rc_abort = 1'b1;
+      wait (!rc_busy);
+    end
+  endtask
+
+  // SECTOR STREAM HOST
+  int      so_queue[$];                 // expected blocks, in order
+  int      so_count = 0;
+  int      so_total = 0;
+  int      so_blocks_done = 0;
+  int      so_mismatches = 0;
+  bit      so_hold = 1'b0;
+  bit      so_blocked = 1'b0;            // read path in reset: no transfer allowed
+  realtime so_first_ns = 0;
+  realtime so_last_ns = 0;
+
+  always @(posedge clkout_host) begin
+    if (so_valid === 1'b1 && so_ready === 1'b1) begin
+      if (so_blocked) fail("sector stream transfer while the read path is in reset");
+      if (so_queue.size() == 0) begin
+        fail($sformatf("unexpected sector stream byte %02h", so_data));
+      end else begin
+        if (so_data !== block_out[so_queue[0] * USER_BYTES + so_count]) begin
+          so_mismatches++;
+          if (so_mismatches <= 10)
+            fail($sformatf("block %0d byte %0d (sector %0d): so_data %02h, model %02h", so_queue[0], so_count,
+                           so_count / 2048, so_data, block_out[so_queue[0] * USER_BYTES + so_count]));
+        end
+        if (so_count == 0) so_first_ns = $realtime;
+        so_count++;
+        so_total++;
+        if (so_count == USER_BYTES) begin
+          so_last_ns = $realtime;
+          void'(so_queue.pop_front());
+          so_count = 0;
+          so_blocks_done++;
+        end
+      end
+    end
+    so_ready <= #(board_delay_ns) !so_hold;
+  end
+
+  // HOST WRITE WORDS
+  bit  wr_run = 1'b0;
+  bit  wr_blocked = 1'b0;               // write path in reset: no transfer allowed
+  int  wr_index = 0;
+  int  wr_transfers = 0;
+
+  always @(posedge clkout_host) begin
+    if (wr_valid === 1'b1 && wr_ready === 1'b1) begin
+      if (wr_blocked) fail("write word transfer while the write path is in reset");
+      wr_index = (wr_index + 1) % STREAM_BYTES;
+      wr_transfers++;
+    end
+    wr_valid <= #(board_delay_ns) wr_run;
+    wr_data <= #(board_delay_ns) strategy_stream[wr_index];
+  end
+
+  // WOBBLE ADC
+  // A sine at wobble_hz with ADIP phase inversions, a DC offset and a little noise.
+  bit      wobble_on = 1'b0;
+  bit      wobble_adip = 1'b0;
+  real     wobble_hz = 817.5e3;
+  real     wobble_phase = 0.0;          // in wobbles
+  real     wobble_amplitude = 300.0;
+  int      wobble_offset = 23;
+  int      wobble_impulse = 0;
+  logic [15:0] noise = 16'hACE1;
+  longint  adip_first_wobble = 0;
+
+  function automatic bit adip_inverted(input longint wobble);
+    longint relative;
+    int     unit;
+    int     position;
+    int     word;
+    int     unit_in_word;
+    int     bit_value;
+    relative = wobble - adip_first_wobble;
+    if (relative < 0) return 1'b0;
+    unit = int'(relative / 93);
+    position = int'(relative % 93);
+    if (position >= 8) return 1'b0;
+    // four data units of zeros lead in, then the words, then zero units
+    if (unit < 4 || unit >= 4 + 52 * ADIP_WORDS) return 1'(8'b0011_0001 >> position);
+    word = (unit - 4) / 52;
+    unit_in_word = (unit - 4) % 52;
+    if (unit_in_word == 0) return 1'(8'b0000_1111 >> position);
+    bit_value = adip_words[word][51 - unit_in_word];
+    return 1'(bit_value ? (8'b1100_0001 >> position) : (8'b0011_0001 >> position));
+  endfunction
+
+  always @(posedge clkout_adc) begin
+    int sample;
+    sample = 0;
+    if (wobble_on) begin
+      real value;
+      value = wobble_amplitude * $sin(2.0 * 3.14159265358979 * (wobble_phase - $floor(wobble_phase)));
+      if (wobble_adip && adip_inverted(longint'($floor(wobble_phase)))) value = -value;
+      noise = {noise[14:0], noise[15] ^ noise[13] ^ noise[12] ^ noise[10]};
+      sample = $rtoi(value + (value >= 0.0 ? 0.5 : -0.5)) + wobble_offset + int'(noise[3:0]) - 8;
+      wobble_phase = wobble_phase + wobble_hz * 4.0 * period_ns * 1.0e-9;
+    end
+    if (wobble_impulse != 0) begin
+      sample = wobble_impulse;
+      wobble_impulse = 0;
+    end
+    wb_data <= #(board_delay_ns) 10'(sample);
+  end
+
+  // LASER CODES
+  localparam int LD_LOG = 16384;
+  logic [15:0] ld_log [0:LD_LOG-1];
+  logic [2:0]  ld_tag [0:LD_LOG-1];
+  int          ld_count = 0;
+  logic [2:0]  ld_window = 3'd0;
+
+  logic [31:0] ld_launch [0:LD_LOG-1];
+  int          ld_launches = 0;
+
+  always @(posedge clkout_ld) begin
+    if (ld_window != 3'd0 && ld_count < LD_LOG) begin
+      ld_log[ld_count] = ld_code;
+      ld_tag[ld_count] = ld_window;
+      ld_launch[ld_count] = 32'(ld_launches);
+      ld_count++;
+    end
+    ld_launches++;
+  end
+
+  // RESET AND SETUP
+  task automatic chip_reset();
+    phase_check = 1'b0;
+    rst_n = 1'b0;
+    repeat (10) @(posedge clk_core);
+    #1 rst_n = 1'b1;
+    repeat (12) @(posedge clk_core);
+    phase_check = 1'b1;
+  endtask
+
+  task automatic write_strategy_table();
+    for (int n = 0; n < 12; n++) spi_write(REG_STRATEGY_3T + 7'(n), strategy_table[n]);
+  endtask
+
+  // BLOCK STATUS
+  task automatic check_block_status(input int block, input int sequence_number, input string what);
+    spi_expect(REG_EDC_FAIL, block_status[3 * block], 16'hFFFF, {what, " EDC_FAIL"});
+    spi_expect(REG_PO_FAILED, block_status[3 * block + 1], 16'hFFFF, {what, " PO_FAILED"});
+    spi_expect(REG_PI_ERASURES, block_status[3 * block + 2], 16'hFFFF, {what, " PI_ERASURES"});
+    if (sequence_number >= 0) spi_expect(REG_BLOCK_SEQUENCE, 16'(sequence_number), 16'hFFFF, {what, " BLOCK_SEQUENCE"});
+  endtask
+
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    logic [15:0] status;
+    logic [15:0] sweep_register;
+    realtime     last_in;
+    realtime     decode_start;
+    realtime     decode_end;
+    longint      decode_cycles;
+    longint      start;
+
+    spi_write(REG_NCO_FREQ_HI, NCO_8X[31:16]);
+    spi_write(REG_NCO_FREQ_LO, NCO_8X[15:0]);
+    spi_write(REG_CONTROL, CONTROL_SPEED_8X);
+    wobble_hz = 6.54e6;
+    adip_first_wobble = 600;
+    wobble_adip = 1'b1;
+    wobble_on = 1'b1;
+
+    so_queue.push_back(BLOCK_WORST);
+    rc_queue.push_back(BLOCK_WORST);
+    rc_queue.push_back(BLOCK_CLEAN);
+    wait (rc_blocks_sent == 1);
+    last_in = rc_last_byte_ns;
+
+    // decode window from STATUS, one sample per frame
+    decode_start = 0;
+    decode_end = 0;
+    start = cycle;
+    while (decode_end == 0 && cycle - start < 100000) begin
+      spi_read(REG_STATUS, status);
+      if (status[STATUS_DECODE_BUSY] && decode_start == 0) decode_start = spi_sample_ns;
+      if (!status[STATUS_DECODE_BUSY] && decode_start != 0) decode_end = spi_sample_ns;
+    end
+    if (decode_end == 0) fail("decode busy never seen, or never ended");
+    decode_cycles = cycles_between(decode_start, decode_end);
+    spi_read(REG_PO_SWEEP, sweep_register);
+    spi_expect(REG_PO_FAILED, block_status[3 * BLOCK_WORST + 1], 16'hFFFF, "worst block PO_FAILED");
+    spi_expect(REG_PI_ERASURES, block_status[3 * BLOCK_WORST + 2], 16'hFFFF, "worst block PI_ERASURES");
+    spi_expect(REG_BLOCK_SEQUENCE, 16'h0000, 16'hFFFF, "first block BLOCK_SEQUENCE");
+
+    wait (so_blocks_done == 1);
+    if (rc_blocks_sent > 1) fail("second block filled before the first drained, status read is ambiguous");
+    spi_expect(REG_EDC_FAIL, block_status[3 * BLOCK_WORST], 16'hFFFF, "worst block EDC_FAIL");
+
+    if (sweep_register != 0) begin
+      $display("FIGURE po_sweep_cycles %0d", sweep_register);
+      if (longint'(sweep_register) > decode_cycles + 200) fail("PO sweep register exceeds the decode-busy time");
+    end else begin
+      $display("note: register 0B reads 0, po_sweep_cycles is the decode-busy time from STATUS");
+      $display("FIGURE po_sweep_cycles %0d", decode_cycles);
+    end
+    $display("FIGURE decode_cycles %0d", decode_cycles);
+    $display("FIGURE first_byte_cycles %0d", cycles_between(last_in, so_first_ns));
+    $display("FIGURE block_latency_cycles %0d", cycles_between(last_in, so_last_ns));
+    $display("FIGURE decode_start_ns %0d", longint'(decode_start));
+    $display("FIGURE decode_end_ns %0d", longint'(decode_end));
+    $display("FIGURE window_end_ns %0d", longint'(decode_start + 40000.0 * period_ns));
+    if (so_last_ns < decode_start + 40000.0 * period_ns) fail("run ends inside the power window");
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // UNCORRECTABLE BLOCKS
+  task automatic test_errors();
+    so_queue.push_back(BLOCK_PO_FAIL);
+    so_queue.push_back(BLOCK_PI_MANY);
+    rc_queue.push_back(BLOCK_PO_FAIL);
+    rc_queue.push_back(BLOCK_PI_MANY);
+    wait (so_blocks_done == 1);
+    if (rc_blocks_sent > 1) fail("second block filled before the first drained, status read is ambiguous");
+    check_block_status(BLOCK_PO_FAIL, 0, "PO-failing block");
+    wait (so_blocks_done == 2);
+    check_block_status(BLOCK_PI_MANY, 1, "block with 20 PI-failed rows");
+    spi_expect(REG_STATUS, 16'h0000, 16'h0304, "STATUS after two blocks");
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    logic [15:0] data;
+    logic [15:0] first_sequence;
+    so_hold = 1'b1;
+    so_queue.push_back(BLOCK_CLEAN);
+    so_queue.push_back(BLOCK_WORST);
+    so_queue.push_back(BLOCK_CLEAN);
+    rc_queue.push_back(BLOCK_CLEAN);
+    rc_queue.push_back(BLOCK_WORST);
+    rc_queue.push_back(BLOCK_PI_MANY);                  // arrives with both buffers busy
+    rc_queue.push_back(BLOCK_CLEAN);
+
+    wait (rc_blocks_sent == 1);
+    wait_cycles(30000);
+    spi_read(REG_BLOCK_SEQUENCE, first_sequence);
+    spi_expect(REG_STATUS, 16'h0200, 16'h0304, "first block waiting for the host");
+    wait (rc_blocks_sent == 2);
+    wait_cycles(30000);
+    spi_expect(REG_STATUS, 16'h0200, 16'h0304, "second block decoded, host still holding");
+    spi_expect(REG_PO_FAILED, 16'h0000, 16'hFFFF, "second block PO_FAILED");
+    spi_expect(REG_PI_ERASURES, 16'd16, 16'hFFFF, "second block PI_ERASURES");
+    spi_expect(REG_DROPPED_BLOCKS, 16'h0000, 16'hFFFF, "no block dropped yet");
+
+    wait_cycles(20000);
+    spi_expect(REG_STATUS, 16'h0004, 16'h0004, "overrun on the third block");
+    spi_expect(REG_DROPPED_BLOCKS, 16'h0001, 16'hFFFF, "third block dropped");
+    spi_write(REG_STATUS, 16'h0004);
+    spi_expect(REG_STATUS, 16'h0000, 16'h0004, "overrun cleared by writing 1");
+    spi_expect(REG_BLOCK_SEQUENCE, first_sequence, 16'hFFFF, "first block still draining");
+
+    so_hold = 1'b0;
+    wait (so_blocks_done == 1);
+    wait_cycles(200);
+    spi_expect(REG_BLOCK_SEQUENCE, first_sequence + 16'd1, 16'hFFFF, "second block draining");
+    wait (so_blocks_done == 2);
+    wait (so_count >= 4096);
+    spi_expect(REG_BLOCK_SEQUENCE, first_sequence + 16'd3, 16'hFFFF, "fourth block after the dropped one");
+    spi_expect(REG_DROPPED_BLOCKS, 16'h0001, 16'hFFFF, "one block dropped");
+    spi_expect(REG_EDC_FAIL, 16'h0000, 16'h0001, "fourth block sector 0 EDC");
+    spi_expect(REG_STATUS, 16'h0000, 16'h0004, "no further overrun");
+    if (first_sequence != 0) $display("note: first block sequence number %0d", first_sequence);
+  endtask
+
+  // MBIST
+  task automatic test_mbist();
+    spi_write(REG_NCO_FREQ_HI, NCO_8X[31:16]);
+    spi_write(REG_NCO_FREQ_LO, NCO_8X[15:0]);
+    spi_write(REG_CONTROL, CONTROL_SPEED_8X | CONTROL_WRITE_ENABLE);
+    wobble_hz = 6.54e6;
+    wobble_on = 1'b1;
+    wr_run = 1'b1;
+    rc_queue.push_back(BLOCK_CLEAN);
+    wait_cycles(20000);
+
+    // start ignored while the read path runs
+    spi_write(REG_MBIST_CONTROL, 16'h0001);
+    wait_cycles(200);
+    spi_expect(REG_STATUS, 16'h0000, 16'h0030, "MBIST start with the read path running");
+
+    spi_write(REG_CONTROL, CONTROL_SPEED_8X | CONTROL_WRITE_ENABLE | CONTROL_READ_RESET);
+    status_wait(STATUS_READ_RESET, 1'b1, 2000, "read path reset before MBIST");
+    spi_write(REG_MBIST_CONTROL, 16'h0001);
+    spi_expect(REG_STATUS, 16'h0010, 16'h0030, "MBIST running");
+    status_wait(STATUS_MBIST_DONE, 1'b1, 120000, "MBIST done");
+    spi_expect(REG_MBIST_PASS, 16'h03FF, 16'hFFFF, "MBIST_PASS");
+    spi_expect(REG_MBIST_FAIL, 16'h0000, 16'hFFFF, "MBIST_FAIL");
+    spi_expect(REG_STATUS, 16'h0020, 16'h0030, "MBIST idle and done");
+    spi_expect(REG_MBIST_CONTROL, 16'h0000, 16'h0001, "MBIST start bit clears");
+
+    // released while bytes without a sync still arrive
+    spi_write(REG_CONTROL, CONTROL_SPEED_8X | CONTROL_WRITE_ENABLE);
+    status_wait(STATUS_READ_RESET, 1'b0, 2000, "read path out of reset after MBIST");
+    wait_cycles(5000);
+    rc_stop_block();
+    so_queue.push_back(BLOCK_CLEAN);
+    rc_queue.push_back(BLOCK_CLEAN);
+    wait (so_total >= 2 * 2048);
+    spi_expect(REG_EDC_FAIL, 16'h0000, 16'h0001, "block after MBIST sector 0 EDC");
+  endtask
+
+  // SOFT RESET HELPERS
+  logic [15:0] control_value = 16'h0000;
+
+  task automatic control_write(input logic [15:0] value);
+    control_value = value;
+    spi_write(REG_CONTROL, value);
+  endtask
+
+  // RESETS
+  task automatic test_resets();
+    logic [15:0] data;
+    int          transfers;
+    logic [15:0] probe_code;
+
+    spi_write(REG_NCO_FREQ_HI, NCO_8X[31:16]);
+    spi_write(REG_NCO_FREQ_LO, NCO_8X[15:0]);
+    control_write(CONTROL_SPEED_8X | CONTROL_WRITE_ENABLE);
+    write_strategy_table();
+    wobble_hz = 6.54e6;
+    wobble_on = 1'b1;
+    wr_run = 1'b1;
+    rc_queue.push_back(BLOCK_CLEAN);
+    wait_cycles(3000);
+
+    // rst_n at each divider phase
+    for (int phase = 0; phase < 4; phase++) begin
+      align_phase(phase);
+      phase_check = 1'b0;
+      rst_n = 1'b0;
+      wait_cycles(6 + phase);
+      #1 rst_n = 1'b1;
+      @(posedge clk_core);
+      spi_expect(REG_ID, 16'hB01D, 16'hFFFF, $sformatf("first frame after rst_n, phase %0d", phase));
+      spi_expect(REG_CONTROL, 16'h0000, 16'hFFFF, "CONTROL after rst_n");
+      spi_expect(REG_NCO_FREQ_HI, NCO_1X[31:16], 16'hFFFF, "NCO_FREQ_HI after rst_n");
+      spi_expect(REG_NCO_FREQ_LO, NCO_1X[15:0], 16'hFFFF, "NCO_FREQ_LO after rst_n");
+      phase_check = 1'b1;
+      transfers = wr_transfers;
+      wait_cycles(200);
+      if (wr_transfers == transfers) fail("no write word accepted after rst_n");
+      spi_write(REG_NCO_FREQ_HI, NCO_8X[31:16]);
+      spi_write(REG_NCO_FREQ_LO, NCO_8X[15:0]);
+      control_write(CONTROL_SPEED_8X | CONTROL_WRITE_ENABLE);
+      wait_cycles(1000);
+    end
+
+    // write path reset at each phase
+    for (int phase = 0; phase < 4; phase++) begin
+      align_phase(phase);
+      control_write(control_value | CONTROL_WRITE_RESET);
+      @(posedge clkout_host);
+      if (wr_ready !== 1'b0) fail($sformatf("wr_ready high after the write reset, phase %0d", phase));
+      wr_blocked = 1'b1;
+      spi_expect(REG_STATUS, 16'h0040, 16'h0040, "write path in reset");
+      repeat (4) begin
+        @(posedge clkout_ld);
+        if (ld_code !== 16'h0000) fail("ld_code not erase level during the write reset");
+      end
+      wait_cycles(300);
+      fork
+        begin
+          @(posedge spi_csn);
+          wr_blocked = 1'b0;
+        end
+      join_none
+      transfers = wr_transfers;
+      control_write(control_value & ~CONTROL_WRITE_RESET);
+      spi_expect(REG_STATUS, 16'h0000, 16'h0040, "first frame after the write reset");
+      if (wr_transfers == transfers) fail("no write word accepted right after the write reset");
+      wait_cycles(500);
+    end
+
+    // wobble path reset at each phase, NCO phase on ld_code
+    control_write(CONTROL_SPEED_8X | CONTROL_WRITE_ENABLE | CONTROL_PROBE);
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_cycles(2000);
+      align_phase(phase);
+      control_write(control_value | CONTROL_WOBBLE_RESET);
+      spi_expect(REG_STATUS, 16'h0080, 16'h0088, "wobble path in reset");
+      spi_expect(REG_ADIP_STATUS, 16'h0000, 16'hFFFF, "ADIP status in wobble reset");
+      @(posedge clkout_ld);
+      probe_code = ld_code;
+      repeat (4) begin
+        @(posedge clkout_ld);
+        if (ld_code !== probe_code) fail("NCO phase moves during the wobble reset");
+      end
+      control_write(control_value & ~CONTROL_WOBBLE_RESET);
+      spi_expect(REG_STATUS, 16'h0000, 16'h0080, "first frame after the wobble reset");
+      @(posedge clkout_ld);
+      probe_code = ld_code;
+      @(posedge clkout_ld);
+      if (ld_code === probe_code) fail("NCO phase still after the wobble reset");
+    end
+    control_write(CONTROL_SPEED_8X | CONTROL_WRITE_ENABLE);
+
+    // read path reset at 14 MHz
+    for (int phase = 0; phase < 2; phase++) begin
+      wait_cycles(3000);
+      align_phase(phase);
+      control_write(control_value | CONTROL_READ_RESET);
+      spi_expect(REG_STATUS, 16'h0003, 16'h0003, "read path in reset");
+      wait_cycles(300);
+      control_write(control_value & ~CONTROL_READ_RESET);
+      status_wait(STATUS_READ_RESET, 1'b0, 500, "read path out of reset");
+    end
+
+    // read path reset with rc_clk stopped
+    wait_cycles(3000);
+    rc_clock_run = 1'b0;
+    align_phase(2);
+    control_write(control_value | CONTROL_READ_RESET);
+    spi_expect(REG_STATUS, 16'h0003, 16'h0003, "read reset with rc_clk stopped");
+    control_write(control_value & ~CONTROL_READ_RESET);
+    wait_cycles(500);
+    spi_expect(REG_STATUS, 16'h0003, 16'h0003, "read path held in reset while rc_clk is stopped");
+    rc_clock_run = 1'b1;
+    status_wait(STATUS_READ_RESET, 1'b0, 500, "read path out of reset once rc_clk runs");
+
+    // read path reset at the 1x byte rate
+    rc_period_ns = 611.6;
+    wait_cycles(3000);
+    align_phase(3);
+    control_write(control_value | CONTROL_READ_RESET);
+    status_wait(STATUS_RC_RESET, 1'b1, 1000, "rc_clk side in reset at 1x");
+    control_write(control_value & ~CONTROL_READ_RESET);
+    status_wait(STATUS_READ_RESET, 1'b0, 2000, "read path out of reset at 1x");
+    rc_stop_block();
+    rc_period_ns = 71.43;
+
+    // clean block, then a read reset in mid-drain
+    so_queue.push_back(BLOCK_CLEAN);
+    rc_queue.push_back(BLOCK_CLEAN);
+    wait (so_total >= 4 * 2048);
+    spi_expect(REG_EDC_FAIL, 16'h0000, 16'h000F, "clean block after the read resets");
+    align_phase(1);
+    control_write(control_value | CONTROL_READ_RESET);
+    @(posedge clkout_host);
+    if (so_valid !== 1'b0) fail("so_valid high after the read reset");
+    so_blocked = 1'b1;
+    so_queue.delete();
+    so_count = 0;
+    spi_expect(REG_STATUS, 16'h0001, 16'h0301, "read path in reset in mid-drain");
+    wait_cycles(500);
+    fork
+      begin
+        @(posedge spi_csn);
+        so_blocked = 1'b0;
+      end
+    join_none
+    control_write(control_value & ~CONTROL_READ_RESET);
+    spi_expect(REG_STATUS, 16'h0000, 16'h0301, "first frame after the read reset");
+    spi_expect(REG_DROPPED_BLOCKS, 16'h0000, 16'hFFFF, "no block dropped by the resets");
+    wait_cycles(2000);
+  endtask
+
+  // SPI
+  task automatic test_spi();
+    logic [15:0] pattern;
+
+    // first frame in the first cycle after rst_n
+    phase_check = 1'b0;
+    rst_n = 1'b0;
+    wait_cycles(5);
+    #1 rst_n = 1'b1;
+    @(posedge clk_core);
+    spi_expect(REG_ID, 16'hB01D, 16'hFFFF, "first frame after rst_n");
+    phase_check = 1'b1;
+
+    // reset values
+    spi_expect(REG_CONTROL, 16'h0000, 16'hFFFF, "CONTROL reset");
+    spi_expect(REG_NCO_FREQ_HI, NCO_1X[31:16], 16'hFFFF, "NCO_FREQ_HI reset");
+    spi_expect(REG_NCO_FREQ_LO, NCO_1X[15:0], 16'hFFFF, "NCO_FREQ_LO reset");
+    spi_expect(REG_STATUS, 16'h0000, 16'hFFF7, "STATUS reset");
+    spi_expect(REG_MBIST_PASS, 16'h0000, 16'hFFFF, "MBIST_PASS reset");
+    spi_expect(REG_MBIST_FAIL, 16'h0000, 16'hFFFF, "MBIST_FAIL reset");
+    spi_expect(REG_DROPPED_BLOCKS, 16'h0000, 16'hFFFF, "DROPPED_BLOCKS reset");
+    spi_expect(REG_ADIP_STATUS, 16'h0000, 16'hFFFF, "ADIP_STATUS reset");
+
+    // writes with spi_csn 25 ns after the last edge, read back
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < 12; n++) begin
+        pattern = 16'hA5C3 ^ 16'(n * 16'h1357) ^ (round ? 16'hFFFF : 16'h0000);
+        spi_write(REG_STRATEGY_3T + 7'(n), pattern);
+      end
+      for (int n = 0; n < 12; n++) begin
+        pattern = 16'hA5C3 ^ 16'(n * 16'h1357) ^ (round ? 16'hFFFF : 16'h0000);
+        spi_expect(REG_STRATEGY_3T + 7'(n), pattern, 16'hFFFF, $sformatf("STRATEGY %0dT", n + 3));
+      end
+      pattern = round ? 16'h5A3C : 16'hA5C3;
+      spi_write(REG_NCO_FREQ_HI, pattern);
+      spi_write(REG_NCO_FREQ_LO, ~pattern);
+      spi_write(REG_LOOP_GAIN, pattern);
+      spi_expect(REG_NCO_FREQ_HI, pattern, 16'hFFFF, "NCO_FREQ_HI");
+      spi_expect(REG_NCO_FREQ_LO, ~pattern, 16'hFFFF, "NCO_FREQ_LO");
+      spi_expect(REG_LOOP_GAIN, pattern, 16'h03FF, "LOOP_GAIN");
+    end
+
+    // read-only registers ignore writes
+    spi_write(REG_ID, 16'h1234);
+    spi_write(REG_MBIST_PASS, 16'hFFFF);
+    spi_write(REG_DROPPED_BLOCKS, 16'hFFFF);
+    spi_expect(REG_ID, 16'hB01D, 16'hFFFF, "ID after a write");
+    spi_expect(REG_MBIST_PASS, 16'h0000, 16'hFFFF, "MBIST_PASS after a write");
+    spi_expect(REG_DROPPED_BLOCKS, 16'h0000, 16'hFFFF, "DROPPED_BLOCKS after a write");
+
+    // first frame after each soft reset, at several spi_sck to clk_core offsets
+    for (int offset = 0; offset < 4; offset++) begin
+      align_phase(offset);
+      #(offset * 2.3);
+      spi_write(REG_CONTROL, CONTROL_READ_RESET);
+      spi_expect(REG_CONTROL, CONTROL_READ_RESET, 16'hFFFF, "first frame after the read reset");
+      spi_write(REG_CONTROL, CONTROL_WRITE_RESET);
+      spi_expect(REG_CONTROL, CONTROL_WRITE_RESET, 16'hFFFF, "first frame after the write reset");
+      spi_write(REG_CONTROL, CONTROL_WOBBLE_RESET);
+      spi_expect(REG_CONTROL, CONTROL_WOBBLE_RESET, 16'hFFFF, "first frame after the wobble reset");
+      spi_write(REG_CONTROL, 16'h0038);
+      spi_expect(REG_CONTROL, 16'h0038, 16'hFFFF, "CONTROL mode bits");
+      spi_write(REG_CONTROL, 16'h0000);
+      spi_expect(REG_CONTROL, 16'h0000, 16'hFFFF, "CONTROL cleared");
+    end
+  endtask
+
+  // WOBBLE LATENCY
+  task automatic test_latency();
+    logic [15:0] previous_code;
+    longint      launch;
+    longint      change;
+    spi_write(REG_LOOP_GAIN, 16'h0100);
+    spi_write(REG_NCO_FREQ_HI, 16'h0000);
+    spi_write(REG_NCO_FREQ_LO, 16'h0000);
+    spi_write(REG_CONTROL, CONTROL_PROBE);
+    wait_cycles(3000);
+    @(posedge clkout_ld);
+    previous_code = ld_code;
+    repeat (8) begin
+      @(posedge clkout_ld);
+      if (ld_code !== previous_code) fail("NCO phase moves with NCO_FREQ 0 and no input");
+    end
+    @(posedge clkout_adc);
+    #1 wobble_impulse = 400;
+    @(posedge clkout_adc);
+    launch = cycle;
+    change = 0;
+    while (change == 0 && cycle < launch + 40) begin
+      @(negedge clk_core);
+      if (ld_code !== previous_code) change = cycle;
+    end
+    if (change == 0) begin
+      fail("no ld_code change after the wobble impulse");
+    end else begin
+      $display("FIGURE wobble_latency_cycles %0d", change - (launch + 3));
+      if (change - (launch + 3) != WOBBLE_LATENCY)
+        fail($sformatf("wobble latency %0d core cycles, the contract gives %0d", change - (launch + 3), WOBBLE_LATENCY));
+      if (change - (launch + 3) > WOBBLE_LATENCY_LIMIT) fail("wobble latency above its limit");
+    end
+  endtask
+
+  // PLL
+  task automatic measure_nco(input real expected_hz, input string what);
+    longint sum;
+    real    measured_hz;
+    ld_count = 0;
+    ld_window = 3'd1;
+    wait (ld_count == 1024);
+    ld_window = 3'd0;
+    sum = 0;
+    for (int j = 1; j < 1024; j++) sum += longint'(16'(ld_log[j] - ld_log[j - 1]));
+    measured_hz = real'(sum) * 65536.0 / 4.0 / 1023.0 / 4294967296.0 / (period_ns * 1.0e-9);
+    $display("%s: wobble %0.1f Hz, NCO %0.1f Hz", what, expected_hz, measured_hz);
+    if (measured_hz > expected_hz * 1.005 || measured_hz < expected_hz * 0.995)
+      fail($sformatf("%s: NCO at %0.1f Hz against a wobble of %0.1f Hz", what, measured_hz, expected_hz));
+  endtask
+
+  task automatic test_pll();
+    wobble_hz = 817.5e3 * 1.002;
+    wobble_on = 1'b1;
+    status_wait(STATUS_PLL_LOCK, 1'b1, 200000, "PLL lock at 1x");
+    spi_write(REG_CONTROL, CONTROL_PROBE);
+    measure_nco(wobble_hz, "1x");
+    spi_expect(REG_STATUS, 16'h0008, 16'h0008, "lock held at 1x");
+
+    spi_write(REG_NCO_FREQ_HI, NCO_8X[31:16]);
+    spi_write(REG_NCO_FREQ_LO, NCO_8X[15:0]);
+    spi_write(REG_CONTROL, CONTROL_SPEED_8X);
+    wobble_hz = 6.54e6 * 0.998;
+    wait_cycles(20000);
+    status_wait(STATUS_PLL_LOCK, 1'b1, 100000, "PLL lock at 8x");
+    spi_write(REG_CONTROL, CONTROL_SPEED_8X | CONTROL_PROBE);
+    measure_nco(wobble_hz, "8x");
+    spi_expect(REG_STATUS, 16'h0008, 16'h0008, "lock held at 8x");
+    wobble_on = 1'b0;
+    wait_cycles(30000);
+    spi_expect(REG_STATUS, 16'h0000, 16'h0008, "lock lost without a wobble");
+  endtask
+
+  // ADIP
+  task automatic test_adip();
+    logic [15:0] status;
+    logic [15:0] data_high;
+    logic [15:0] data_low;
+    logic [7:0]  count;
+    int          next_word;
+    longint      finish;
+    spi_write(REG_NCO_FREQ_HI, NCO_8X[31:16]);
+    spi_write(REG_NCO_FREQ_LO, NCO_8X[15:0]);
+    spi_write(REG_CONTROL, CONTROL_SPEED_8X);
+    wobble_hz = 6.54e6;
+    adip_first_wobble = 600;
+    wobble_adip = 1'b1;
+    wobble_on = 1'b1;
+    count = 8'h00;
+    next_word = 0;
+    // the last word ends after lead-in and words, plus a margin of a unit
+    finish = cycle + longint'((600.0 + 93.0 * (4 + 52 * ADIP_WORDS + 2)) / wobble_hz / (period_ns * 1.0e-9));
+    while (cycle < finish) begin
+      wait_cycles(8000);
+      spi_read(REG_ADIP_STATUS, status);
+      if (status[7:0] == count) continue;
+      if (status[7:0] != count + 8'd1) fail($sformatf("ADIP word count went from %0d to %0d", count, status[7:0]));
+      count = status[7:0];
+      spi_read(REG_ADIP_DATA_HI, data_high);
+      spi_read(REG_ADIP_DATA_LO, data_low);
+      $display("ADIP word %0d: status %04h data %04h%04h", count, status, data_high, data_low);
+      if (next_word >= ADIP_WORDS) begin
+        fail("more ADIP words than were sent");
+        continue;
+      end
+      if (status[11] !== adip_expect[next_word][36])
+        fail($sformatf("ADIP word %0d: uncorrectable flag %0d", next_word, status[11]));
+      if (!adip_expect[next_word][36]) begin
+        if (status[10:8] !== adip_expect[next_word][34:32])
+          fail($sformatf("ADIP word %0d: %0d nibbles corrected, model %0d", next_word, status[10:8], adip_expect[next_word][34:32]));
+        if ({data_high, data_low} !== adip_expect[next_word][31:0])
+          fail($sformatf("ADIP word %0d: data %04h%04h, model %08h", next_word, data_high, data_low, adip_expect[next_word][31:0]));
+      end
+      if (status[12] !== 1'b1) fail("ADIP sync not found with a word received");
+      next_word++;
+    end
+    if (next_word != ADIP_WORDS) fail($sformatf("%0d of %0d ADIP words received", next_word, ADIP_WORDS));
+  endtask
+
+  // WRITE STRATEGY
+  int mark_start [0:STREAM_BITS-1];
+  int mark_length [0:STREAM_BITS-1];
+
+  function automatic int mark_level(input int u, input int length);
+    logic [15:0] entry;
+    int delay;
+    int first_width;
+    int multipulses;
+    int multi_width;
+    int cooling;
+    int last_end;
+    entry = strategy_table[length - 3];
+    delay = int'(entry[2:0]);
+    first_width = int'(entry[6:3]);
+    multipulses = int'(entry[10:7]);
+    multi_width = int'(entry[13:11]);
+    cooling = int'(entry[15:14]);
+    last_end = delay + first_width;
+    if (multipulses > 0 && 8 * multipulses + multi_width > last_end) last_end = 8 * multipulses + multi_width;
+    if (u < 0) return 0;
+    if (u < last_end) begin
+      if (u >= delay && u < delay + first_width) return 1;
+      for (int i = 0; i < multipulses; i++)
+        if (u >= 8 * (i + 1) && u < 8 * (i + 1) + multi_width) return 1;
+      return 2;
+    end
+    if (u < last_end + 4 * cooling) return 3;
+    return 0;
+  endfunction
+
+  function automatic int stream_level(input longint eighth);
+    longint position;
+    int     index;
+    position = eighth % (8 * STREAM_BITS);
+    if (position < 0) position += 8 * STREAM_BITS;
+    index = int'(position / 8);
+    return mark_level(int'(position) - 8 * mark_start[index], mark_length[index]);
+  endfunction
+
+  function automatic logic [15:0] expected_code(input longint phase, input longint half_step, input longint bit_offset);
+    logic [15:0] code;
+    for (int slot = 0; slot < 8; slot++) begin
+      longint eighth;
+      eighth = (phase + slot * half_step) / 256 - 8 * bit_offset;
+      code[2 * slot +: 2] = 2'(stream_level(eighth));
+    end
+    return code;
+  endfunction
+
+  task automatic build_mark_table();
+    int bit_value [0:STREAM_BITS-1];
+    int start;
+    int last_start;
+    int last_length;
+    for (int i = 0; i < STREAM_BITS; i++) bit_value[i] = int'(strategy_stream[i / 8][7 - i % 8]);
+    // the stream repeats, so the lead space belongs to the last mark
+    last_start = 0;
+    last_length = 0;
+    start = STREAM_BITS - 1;
+    while (bit_value[start - 1] == 1) start--;
+    last_start = start - STREAM_BITS;
+    last_length = STREAM_BITS - start;
+    start = 0;
+    for (int i = 0; i < STREAM_BITS; i++) begin
+      if (i > 0 && bit_value[i] != bit_value[i - 1]) start = i;
+      if (bit_value[i] == 1 && start == i) begin
+        last_start = i;
+        last_length = 1;
+        for (int j = i + 1; j < STREAM_BITS && bit_value[j] == 1; j++) last_length++;
+      end
+      mark_start[i] = last_start;
+      mark_length[i] = last_length;
+    end
+  endtask
+
+  task automatic test_strategy();
+    longint anchor_phase;
+    int     anchor_launch;
+    longint phase;
+    longint step_1x;
+    longint step_8x;
+    int     bit_offset;
+    int     candidates;
+    int     first;
+    int     checked;
+    int     mismatches;
+    bit     in_window;
+
+    step_1x = longint'(NCO_1X_EVEN);
+    step_8x = longint'(NCO_8X_EVEN);
+    build_mark_table();
+    for (int n = 0; n < STRATEGY_CHECKS; n++)
+      if (stream_level(longint'(strategy_check[n][27:8])) != int'(strategy_check[n][7:0]))
+        fail($sformatf("bench strategy level differs from the model at eighth %0d", strategy_check[n][27:8]));
+
+    spi_write(REG_LOOP_GAIN, 16'h0000);
+    spi_write(REG_NCO_FREQ_HI, NCO_1X_EVEN);
+    spi_write(REG_NCO_FREQ_LO, 16'h0000);
+    write_strategy_table();
+    wr_run = 1'b1;
+    spi_write(REG_CONTROL, CONTROL_PROBE | CONTROL_WRITE_ENABLE);
+    wait_cycles(200);
+    spi_write(REG_STATUS, 16'h0C00);
+    ld_count = 0;
+
+    // 1x: probe anchor, then codes
+    ld_window = 3'd1;
+    wait_cycles(400);
+    ld_window = 3'd0;
+    spi_write(REG_CONTROL, CONTROL_WRITE_ENABLE);
+    wait_cycles(24);
+    ld_window = 3'd2;
+    wait_cycles(8000);
+    ld_window = 3'd0;
+
+    // change to 8x under the probe
+    spi_write(REG_CONTROL, CONTROL_PROBE | CONTROL_WRITE_ENABLE);
+    wait_cycles(24);
+    ld_window = 3'd3;
+    wait_cycles(200);
+    spi_write(REG_NCO_FREQ_HI, NCO_8X_EVEN);
+    spi_write(REG_CONTROL, CONTROL_PROBE | CONTROL_WRITE_ENABLE | CONTROL_SPEED_8X);
+    wait_cycles(200);
+    ld_window = 3'd0;
+    spi_write(REG_CONTROL, CONTROL_WRITE_ENABLE | CONTROL_SPEED_8X);
+    wait_cycles(24);
+    ld_window = 3'd4;
+    wait_cycles(3000);
+    ld_window = 3'd0;
+    spi_expect(REG_STATUS, 16'h0000, 16'h0C00, "no underrun and no run length out of range");
+
+    // probe anchor at 1x
+    anchor_launch = -1;
+    for (int j = 0; j < ld_count; j++) begin
+      if (ld_tag[j] != 3'd1) continue;
+      if (anchor_launch >= 0 && 16'(ld_log[j] - ld_log[j - 1]) != 16'(4 * step_1x))
+        fail($sformatf("probe step %04h at 1x, expected %04h", 16'(ld_log[j] - ld_log[j - 1]), 16'(4 * step_1x)));
+      anchor_launch = int'(ld_launch[j]);
+      anchor_phase = longint'(ld_log[j]);
+    end
+    if (anchor_launch < 0) begin
+      fail("no probe codes");
+      return;
+    end
+
+    // channel bit alignment from the first 1x codes
+    first = -1;
+    for (int j = 0; j < ld_count; j++)
+      if (ld_tag[j] == 3'd2 && first < 0) first = j;
+    candidates = 0;
+    bit_offset = 0;
+    for (int offset = 0; offset < STREAM_BITS; offset++) begin
+      bit match;
+      match = 1'b1;
+      for (int j = first; j < first + 300 && match; j++) begin
+        phase = anchor_phase + longint'(int'(ld_launch[j]) - anchor_launch) * 4 * step_1x;
+        if (ld_log[j] !== expected_code(phase, step_1x / 2, offset)) match = 1'b0;
+      end
+      if (match) begin
+        candidates++;
+        bit_offset = offset;
+      end
+    end
+    if (candidates != 1) begin
+      fail($sformatf("%0d channel bit alignments fit the first 1x codes", candidates));
+      return;
+    end
+
+    // 1x codes slot by slot
+    checked = 0;
+    mismatches = 0;
+    for (int j = 0; j < ld_count; j++) begin
+      if (ld_tag[j] != 3'd2) continue;
+      phase = anchor_phase + longint'(int'(ld_launch[j]) - anchor_launch) * 4 * step_1x;
+      checked++;
+      if (ld_log[j] !== expected_code(phase, step_1x / 2, bit_offset)) begin
+        mismatches++;
+        if (mismatches <= 5)
+          fail($sformatf("1x code %0d: ld_code %04h, model %04h", j, ld_log[j], expected_code(phase, step_1x / 2, bit_offset)));
+      end
+    end
+    $display("strategy 1x: %0d codes checked, %0d mismatches", checked, mismatches);
+
+    // probe across the change: continuity, then unwrap
+    in_window = 1'b0;
+    for (int j = 0; j < ld_count; j++) begin
+      if (ld_tag[j] != 3'd3) continue;
+      if (!in_window) begin
+        phase = anchor_phase + longint'(int'(ld_launch[j]) - anchor_launch) * 4 * step_1x;
+        if (16'(phase) !== ld_log[j]) fail("NCO phase after the 1x codes does not continue the anchor");
+        in_window = 1'b1;
+      end else begin
+        bit step_known;
+        step_known = 1'b0;
+        for (int k = 0; k <= 4; k++)
+          if (16'(ld_log[j] - ld_log[j - 1]) == 16'(k * step_1x + (4 - k) * step_8x)) step_known = 1'b1;
+        if (!step_known) fail($sformatf("probe step %04h during the speed change", 16'(ld_log[j] - ld_log[j - 1])));
+        phase += longint'(16'(ld_log[j] - ld_log[j - 1]));
+      end
+      anchor_launch = int'(ld_launch[j]);
+      anchor_phase = phase;
+    end
+
+    // 8x codes with the same alignment
+    checked = 0;
+    mismatches = 0;
+    for (int j = 0; j < ld_count; j++) begin
+      if (ld_tag[j] != 3'd4) continue;
+      phase = anchor_phase + longint'(int'(ld_launch[j]) - anchor_launch) * 4 * step_8x;
+      checked++;
+      if (ld_log[j] !== expected_code(phase, step_8x / 2, bit_offset)) begin
+        mismatches++;
+        if (mismatches <= 5)
+          fail($sformatf("8x code %0d: ld_code %04h, model %04h", j, ld_log[j], expected_code(phase, step_8x / 2, bit_offset)));
+      end
+    end
+    $display("strategy 8x: %0d codes checked, %0d mismatches", checked, mismatches);
+  endtask
+
+  // MAIN
+  initial begin
+    real limit_ms;
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "backpressure": limit_ms = 14.0;
+      "errors":       limit_ms = 9.0;
+      "workload", "mbist", "resets", "adip": limit_ms = 6.0;
+      default:        limit_ms = 3.0;
+    endcase
+    fork
+      begin
+        #(limit_ms * 1.0e6);
+        $display("ERROR watchdog: test %s still running after %0.1f ms", test_name, limit_ms);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+    #1;
+    chip_reset();
+    case (test_name)
+      "workload":     test_workload();
+      "errors":       test_errors();
+      "backpressure": test_backpressure();
+      "adip":         test_adip();
+      "strategy":     test_strategy();
+      "mbist":        test_mbist();
+      "resets":       test_resets();
+      "spi":          test_spi();
+      "latency":      test_latency();
+      "pll":          test_pll();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("test %s: %0d errors, %0d core cycles", test_name, errors, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else             $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

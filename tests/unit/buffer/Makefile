@@ -1,0 +1,40 @@
+RTL_DIR ?= ../../../rtl
+BUILD_DIR ?= ../../../build/unit/buffer
+VERILATOR ?= verilator
+PDK_ROOT ?= /opt/pdk
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+VERILATOR_FLAGS = --binary --timing -j 2 --assert -Wno-fatal -Wno-DECLFILENAME -Wno-TIMESCALEMOD \
+                  -Wno-SPECIFYIGN -Wno-MULTIDRIVEN +define+FUNCTIONAL
+
+RTL = $(RTL_DIR)/bolus_buffer_pkg.sv \
+      $(RTL_DIR)/clock_gate.sv \
+      $(RTL_DIR)/sram_1024x64.sv \
+      $(RTL_DIR)/ecc_buffer.sv \
+      $(RTL_DIR)/mbist_controller.sv
+
+# The kit's own cell and SRAM models, read in place.
+KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+             $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+             $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: all address_map buffer clean
+
+all: address_map buffer
+
+$(BUILD_DIR)/map/Vaddress_map_tb: $(RTL_DIR)/bolus_buffer_pkg.sv address_map_tb.sv
+	mkdir -p $(BUILD_DIR)/map
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module address_map_tb -Mdir $(BUILD_DIR)/map $^
+
+$(BUILD_DIR)/buffer/Vecc_buffer_tb: $(RTL) ecc_buffer_tb.sv
+	mkdir -p $(BUILD_DIR)/buffer
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module ecc_buffer_tb -Mdir $(BUILD_DIR)/buffer $(RTL) $(KIT_MODELS) ecc_buffer_tb.sv
+
+address_map: $(BUILD_DIR)/map/Vaddress_map_tb
+	$<
+
+buffer: $(BUILD_DIR)/buffer/Vecc_buffer_tb
+	$<
+
+clean:
+	rm -rf $(BUILD_DIR)
