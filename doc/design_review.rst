@@ -31,8 +31,8 @@ first review and R2-1 to R2-5 from the second.
      - No synchronizer on ``spi_sck``. ``rst_n`` resets its flops directly,
        ``spi_csn`` clears only the bit counter, and both releases are timed
        as recovery.
-     - bench run reset (a register access in the first frame after each
-       reset)
+     - bench runs spi and resets (a register access in the first frame
+       after each reset)
    * - DR-3
      - In scan shift, a 0 passing the second stage of a reset synchronizer
        resets a whole domain and empties the chains.
@@ -49,8 +49,8 @@ first review and R2-1 to R2-5 from the second.
      - serious
      - Interface registers clear synchronously on their own phase enable
        only, and the multicycle paths name their pins.
-     - bench run reset_phase (each soft reset at every divider phase in
-       mid-traffic, with the launch-phase assertion)
+     - bench run resets (each soft reset at every divider phase in
+       mid-traffic), with the launch-phase check in every run
    * - DR-5
      - A read-path reset with ``rc_clk`` stopped, or seen late at 1x, lets
        the write pointer keep its count or jump, so stale bytes enter PI as
@@ -58,16 +58,16 @@ first review and R2-1 to R2-5 from the second.
      - serious
      - The ``rc_clk`` side is reset first, and the ``clk_core`` side stays
        in reset until the synchronized status shows it.
-     - bench run read_reset (mid-block at 1x and 8x byte rates and with
-       ``rc_clk`` stopped, then a clean block)
+     - bench run resets (mid-block at the 1x byte rate and at 14 MHz, and
+       with ``rc_clk`` stopped, then a clean block)
    * - DR-6
      - At 6 or 12 PO lanes a whole row in one macro makes half the column
        groups straddle two words of one macro, so the sweep takes 9,568
        cycles instead of 6,448 (6,656 instead of 3,328).
      - serious
      - Linear word interleave, macro (w mod 5) at address (w div 5).
-     - bench run workload (po_sweep_cycles = 208 x ceil(182/PO_LANES)), and
-       short runs at 6 and 12 lanes
+     - bench run workload (po_sweep_cycles = 208 x ceil(182/PO_LANES)).
+       Short runs at 6 and 12 lanes are not built yet.
    * - DR-7
      - At 8x one ``clkout_ld`` period holds 7.9 channel bits and up to 14
        edges, which a ten-bit code can't carry.
@@ -99,7 +99,8 @@ first review and R2-1 to R2-5 from the second.
      - The wrapper guards A_BIST_EN changes by one idle cycle, MBIST starts
        only with the read path in reset, and one gated clock drives A_CLK
        and A_BIST_CLK.
-     - bench run mbist_traffic (MBIST started and ended in mid-traffic)
+     - bench run mbist (a start refused in traffic, MBIST ended and the read
+       path released in mid-traffic)
    * - DR-11
      - Cell area was taken as 0.6 mm2, and with 7,000 scan flops it is about
        0.72 mm2.
@@ -132,8 +133,8 @@ first review and R2-1 to R2-5 from the second.
      - A block fills only a fully drained buffer, otherwise the whole block
        is dropped, a sticky overrun bit is set and DROPPED_BLOCKS counts it.
        Each block has a sequence number in BLOCK_SEQUENCE.
-     - bench run overrun (host stalls past a block time, gap in
-       BLOCK_SEQUENCE, next block clean)
+     - bench run backpressure (host stalls over four blocks, the third
+       dropped, gap in BLOCK_SEQUENCE, the next block delivered)
    * - R2-3
      - IR drop and current density checked at the 40,000-cycle average miss
        the decode peak, which the average dilutes.
@@ -149,7 +150,8 @@ first review and R2-1 to R2-5 from the second.
      - minor
      - One macro at a time, with an assertion that at most one macro's BIST
        memory enable is high.
-     - bench run mbist (assertion active), final-netlist MBIST run
+     - the assertion ``bist_one_macro`` in ``ecc_buffer`` during bench run
+       mbist, and the final-netlist MBIST run
    * - R2-5
      - ``wr_ready`` stays high after a write-path reset begins, so the host
        can transfer a word at an edge where the logic behind the port is
@@ -158,4 +160,4 @@ first review and R2-1 to R2-5 from the second.
      - ``wr_ready`` is cleared first on its launch phase, and the reset
        asserts only after the next ``clkout_host`` edge's transfer is
        resolved.
-     - bench run reset_phase (write-path reset at all four starting phases)
+     - bench run resets (write-path reset at all four starting phases)

@@ -220,8 +220,16 @@ each ``clkout_host`` period is possible in both directions.
 - The receiver may raise and lower ready at any edge. A transfer happens only
   at an edge with both high.
 - The chip never raises ``so_valid`` or ``wr_ready`` while the logic behind
-  the port is in reset, and lowers them at their launch phase before that
-  logic enters reset.
+  the port is in reset. ``wr_ready`` is lowered at its launch phase before
+  the write path enters reset. ``so_valid`` is lowered at the first launch
+  phase after the read path enters reset, so one byte launched before the
+  reset can still transfer at the ``clkout_host`` edge in between (see
+  resets at the ports).
+
+The host words pass an 8-word FIFO. ``wr_ready`` is launched high when at
+least two entries are free, the write path is out of reset and no write-path
+reset is pending. At nominal 8x the NCO takes 1.974 channel bits a core cycle
+and the host can deliver 2, a margin of 1.3%.
 
 Read channel
 ~~~~~~~~~~~~
@@ -229,15 +237,25 @@ Read channel
 The read channel forwards ``rc_clk`` with its bytes and has no ready. The chip
 takes a byte at every rising edge of ``rc_clk`` with ``rc_valid`` high, and
 bytes arrive in the recording order given below. ``rc_sync`` is high with
-``rc_valid`` on byte 0 of recorded row 0 of each block. Bytes before the first
-``rc_sync`` after a reset are dropped, and so are all bytes while the read
-path is in reset. ``rc_clk`` must run while the read channel is enabled,
-including through a read-path reset, because the reset is released only after
-the ``rc_clk`` side has seen it.
+``rc_valid`` on byte 0 of recorded row 0 of each block. ``rc_clk`` must run
+while the read channel is enabled, including through a read-path reset,
+because the reset is released only after the ``rc_clk`` side has seen it.
+
+- Bytes are dropped while the read path is in reset, and so are bytes before
+  the first ``rc_sync`` after a reset.
+- A block is counted by position, 208 x 182 bytes from its ``rc_sync``.
+  ``rc_sync`` inside a block is ignored, so a block that loses bytes
+  misplaces the rest of its bytes and can take the next block's sync with
+  it.
+- A block whose ``rc_sync`` finds no free buffer is dropped whole, up to the
+  next ``rc_sync``.
 
 The byte rate at 8x is about 12.8 MB/s. The FIFO into the core clock holds 16
-bytes, and the core empties it at up to one byte a core cycle, so the read
-channel can send one byte per ``rc_clk`` edge at 14 MHz indefinitely.
+bytes, and the core empties it at up to one byte a core cycle. At a block
+boundary it holds the next block's first byte for up to about 75 core cycles
+while the last row is corrected, which fills about 10 entries at 14 MHz.
+``rc_clk`` must therefore not exceed 14 MHz. A byte that finds the FIFO full
+is dropped. No register reports this.
 
 SPI
 ~~~
@@ -257,17 +275,20 @@ master to sample on the next rising edge. Registers are 16 bits wide with a
    * - Write
      - 1 to 24
      - ``spi_mosi`` carries 0, ``addr[6:0]``, then ``data[15:0]``. The 24th
-       edge loads address and data into the hold register, and the write
-       takes effect in the core.
+       edge loads address and data into the hold register. The register is
+       written 3 to 4 core cycles after that edge.
    * - Read
      - 1 to 32
      - ``spi_mosi`` carries 1, ``addr[6:0]`` on edges 1 to 8, then a dummy
-       byte. The chip launches ``data[15]`` on edge 16 to ``data[0]`` on edge
-       31, and the master samples them on edges 17 to 32. ``spi_miso`` is 0
-       outside the data bits.
+       byte. The register is read 3 to 4 core cycles after edge 8. The chip
+       launches ``data[15]`` on edge 16 to ``data[0]`` on edge 31, and the
+       master samples them on edges 17 to 32. ``spi_miso`` returns to 0 at
+       edge 32.
 
-A frame that ends before its 24th edge (write) has no effect. A read has no
-side effect, so a read frame may end at any edge.
+A write frame that ends before its 24th edge has no effect. A read has no side
+effect, so a read frame may end at any edge, but ``spi_miso`` then keeps its
+last data bit until the first edge of the next frame. Edges after the 32nd
+are ignored until ``spi_csn`` rises, so there are no burst accesses.
 
 .. list-table:: SPI timing limits
    :header-rows: 1
@@ -284,15 +305,16 @@ side effect, so a read frame may end at any edge.
    * - Last rising edge to ``spi_csn`` rising
      - at least 25 ns
    * - ``spi_csn`` high between frames
-     - at least (placeholder)
+     - at least 50 ns
    * - ``rst_n`` rising to ``spi_csn`` falling
-     - at least (placeholder)
+     - at least 100 ns
    * - ``spi_csn`` while ``rst_n`` is low
      - held high
 
-Frames are served in order. A read that follows a write to the same register
-returns the written value. The read word is taken in a single core cycle, so
-its 16 bits are coherent.
+Frames are served in order. A write lands within 40 ns of its last edge, and
+the next frame's read is taken at least 400 ns after its own start, so a read
+that follows a write returns the written value. The read word is taken in a
+single core cycle, so its 16 bits are coherent.
 
 Laser codes
 ~~~~~~~~~~~
@@ -321,12 +343,13 @@ Write strategy waveform
 
 Host words are eight channel bits each, bit 7 first. A channel bit of 1 is a
 mark and a bit of 0 a space, so a mark of n T is a run of n ones. Channel bits
-are consumed at the NCO rate, one per T.
+are consumed at the NCO rate, one per T, only while CONTROL.write_enable is 1.
 
 The NCO phase P (32 bits) counts channel bits: P[31:27] is the bit within the
-wobble (32 T a wobble) and P[26:24] the eighth of T. For a mark of n T, with
-time u in eighths of T from the mark's leading edge and the fields of
-STRATEGY_nT:
+wobble (32 T a wobble) and P[26:24] the eighth of T. A mark starts on a 1
+after a 0. Its run length picks the strategy entry, and lengths below 3 use
+STRATEGY_3T and lengths above 14 use STRATEGY_14T. With time u in eighths of
+T from the mark's leading edge, the level is:
 
 - write (1) for u in [d, d + w1)
 - write (1) for u in [8(i+1), 8(i+1) + wm), for each multipulse i = 0 to m-1
@@ -335,12 +358,35 @@ STRATEGY_nT:
   following space
 - erase (0) everywhere else
 
-Slot k of the code loaded at a launch edge takes the level at the NCO phase of
-the core cycle that ends at that edge, plus k times NCO_FREQ/2 (two slots a
-core cycle), truncated to eighths of T. With CONTROL.write_enable at 0 every
-slot is erase. With CONTROL.probe at 1, ``ld_code`` carries P[31:16] of that
-core cycle instead, through the same register, so that the wobble latency can
-be measured at the pins.
+A mark's waveform lasts until the next mark starts, so a new mark cuts off the
+cooling tail of the one before it.
+
+Let c be the whole-T channel position of the NCO, P[31:27] extended by its
+carries. Slot k of the code launched at an edge is the level at eighth
+
+  8c + floor((2 P[26:0] + k NCO_FREQ[27:0]) / 2^25)
+
+with P taken in the core cycle that ends at that edge. The slot spacing is
+NCO_FREQ/2 (two slots a core cycle), from the register and not from the loop
+correction, which moves only the channel bits. NCO_FREQ[31:28] is ignored by
+the write path, and values of 2^28 and above (more than 2 T a core cycle,
+beyond 8x) are not supported.
+
+- When write_enable rises, the first channel bit taken from the FIFO is
+  placed at channel position c + 28 of that cycle. Without an underrun the
+  stream is contiguous from there.
+- With write_enable at 0 every slot is erase and no channel bits are taken,
+  so the host can prefill the FIFO. The pipeline is cleared one cycle after
+  write_enable falls, so writing always starts from spaces.
+- A channel bit that is due while the FIFO is empty is taken as a space and
+  sets the write underrun status.
+- A mark shorter than 3T or longer than 14T, or a mark after a space of 1T or
+  2T, sets the run-length status. Long spaces are normal when idle and are
+  not flagged.
+- With CONTROL.probe at 1, ``ld_code`` carries P[31:16] of the core cycle
+  that ends at the launch edge, through the same register, also while the
+  write path is in reset. The wobble latency is measured at the pins this
+  way.
 
 The resolution this gives at each speed, and what the table can express at
 8x, is derived in the plan under write timing and edge resolution.
@@ -354,11 +400,11 @@ bytes are not streamed. There is no block or sector marker. The host counts
 bytes, and BLOCK_SEQUENCE says which block is draining.
 
 Descrambling applies to main-data bytes only. A 15-bit register r is preset
-from table P by bits 7 to 4 of ID byte 3 (the low byte of the sector number).
+from the table below, indexed by bits 7 to 4 of ID byte 3 (the low byte of the sector number).
 For each main-data byte the key is r[7:0], then r shifts eight times as
 r <= {r[13:0], r[14] ^ r[10]}.
 
-.. list-table:: Scrambler presets, P[0] to P[15] (hex)
+.. list-table:: Scrambler presets for index 0 to 15 (hex)
    :widths: 12 12 12 12 12 12 12 12
 
    * - 0001
@@ -381,7 +427,7 @@ r <= {r[13:0], r[14] ^ r[10]}.
 The EDC is CRC-32 with x^32+x^31+x^4+1, preset 0, MSB first, over the 2,060
 unscrambled bytes from ID to the end of main data. The four EDC bytes are the
 register MSB byte first, so the CRC over all 2,064 bytes is 0. A sector's EDC
-result is in EDC_FAIL.
+result is set in EDC_FAIL before the host can take the sector's last byte.
 
 Register map
 ------------

@@ -714,16 +714,91 @@ self-checking top-level testbench is written from this plan and the interface
 document by someone other than the RTL's authors. It drives the ports only and
 reads the registers over SPI.
 
-The run list below is the target. Runs not yet in the testbench are marked.
+The reference model is in Python. It builds sectors and blocks (PO over the
+data columns, then PI over all 208 rows), puts them in recording order and
+decodes them as the chip must, with PI errors-only, PO with the PI flags as
+erasures (errors-only above 16 flags), descrambling and the EDC check. It also
+gives ADIP words and the strategy slot code for a given NCO phase. A script
+writes the test inputs in ``tests/cases/`` and stops when a block does not
+give the status it was built for.
 
-.. list-table:: Testbench runs
+.. list-table:: Test blocks
    :header-rows: 1
    :widths: 22 78
 
+   * - Block
+     - Content and expected status
+   * - worst
+     - 16 rows PI can't correct, one every 13 rows, and 40 rows with 1 to 5
+       errors. PI_ERASURES 16, PO_FAILED 0, EDC_FAIL 0.
+   * - clean
+     - 30 rows with 1 to 5 errors, all corrected by PI
+   * - PO failure
+     - 4 rows PI can't correct and 7 rows carrying a PI codeword that PI
+       can't see, so columns 106 to 110 have 2e+f = 18. PO_FAILED 5,
+       PI_ERASURES 4, EDC_FAIL 0x4F35.
+   * - many PI failures
+     - 20 flagged rows, so PO decodes errors-only. Columns 0 to 9 fail.
+       PO_FAILED 10, PI_ERASURES 20, EDC_FAIL 0x003F.
+
+Each run is self-checking and drives the ports only. In every run the
+testbench also checks that the three forwarded clocks are equal with a period
+of four core cycles, that ``so_data``, ``so_valid``, ``wr_ready`` and
+``ld_code`` change only at the core edge after a forwarded clock rises, and
+that outputs hold their reset values while ``rst_n`` is low.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 16 84
+
    * - Run
      - Checks
-   * - (to be completed)
-     -
+   * - workload
+     - The worst block is preloaded at 14 MHz and a clean block follows at
+       once, while the host drains with ``so_ready`` high and the 8x wobble
+       runs with ADIP. Every byte of the worst block against the model, and
+       its status. Prints po_sweep_cycles and block_latency_cycles, and marks
+       the decode and the 40,000-cycle window for power.
+   * - errors
+     - The PO failure block, then the many-failures block, every byte and the
+       status of each after its drain
+   * - backpressure
+     - ``so_ready`` held low over four blocks, of which the third must be
+       dropped. Overrun and DROPPED_BLOCKS, the overrun clear, BLOCK_SEQUENCE
+       with its gap, and the bytes of the delivered blocks.
+   * - adip
+     - 8x wobble with ADIP units, four words with 0 to 3 bad nibbles,
+       ADIP_STATUS and ADIP data
+   * - strategy
+     - Every slot of every code at 1x, across a change from 1x to 8x, and at
+       8x, against the model's slot code for a stream with every run length
+       3T to 14T for marks and spaces. Underrun and run-length status stay 0.
+   * - mbist
+     - A start refused with the read path running, a read-path reset in
+       mid-block with write and wobble traffic, MBIST over SPI with all
+       macros passing, a release in mid-traffic, then a clean block
+   * - resets
+     - ``rst_n`` at each divider phase in traffic with an SPI frame in the
+       first core cycle after release. Each soft reset at each phase, with a
+       transfer or frame right after release. The read-path reset at 14 MHz,
+       at the 1x byte rate, with ``rc_clk`` stopped and in mid-drain.
+   * - spi
+     - The first frame after ``rst_n``, reset values, writes read back with
+       ``spi_csn`` rising 25 ns after the last edge, writes to read-only
+       registers ignored, the first frame after each soft reset at four
+       offsets of ``spi_sck`` against the core clock
+   * - latency
+     - An impulse on ``wb_data`` with the probe on and the NCO stopped.
+       Prints wobble_latency_cycles.
+   * - pll
+     - Lock at 1x and at 8x with the wobble 0.2% off, the NCO rate from the
+       probe codes, and loss of lock without wobble
+
+Outside the testbench, the scan shift simulation runs every chain on the final
+netlist, a short four-state simulation in Icarus shows that no control output
+is unknown after reset, and the final-netlist MBIST run shows every SRAM
+passing and a planted stuck bit failing. Runs at 6 and 12 PO lanes are not
+built yet.
 
 Flow
 ----

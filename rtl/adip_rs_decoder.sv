@@ -213,6 +213,6 @@ module adip_rs_decoder
     step <= 4'd12);
 
   no_word_while_busy: assert property (@(posedge clk) disable iff (!rst_n)
-    word_valid |-> !busy);
+    !(word_valid && busy));
 
 endmodule

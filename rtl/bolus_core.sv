@@ -153,6 +153,7 @@ module bolus_core #(
   logic [15:0]  edc_fail;
   logic [7:0]   po_failed_columns;
   logic [7:0]   po_erasure_rows;
+  logic [15:0]  po_sweep_cycles;
   logic [15:0]  dropped_blocks;
   logic [7:0]   adip_word_count;
   logic [2:0]   adip_corrected_count;
@@ -202,6 +203,7 @@ module bolus_core #(
     .edc_fail            (edc_fail),
     .po_failed_columns   (po_failed_columns),
     .pi_erasure_rows     (po_erasure_rows),
+    .po_sweep_cycles     (po_sweep_cycles),
     .dropped_blocks      (dropped_blocks),
     .adip_word_count     (adip_word_count),
     .adip_corrected_count(adip_corrected_count),
@@ -261,6 +263,7 @@ module bolus_core #(
     .test_enable       (scan_en),
     .wobble_strobe     (wobble_strobe),
     .wobble_correlation(wobble_correlation),
+    .pll_lock          (pll_lock),
     .sync_found        (adip_sync_found),
     .word_valid        (adip_word_valid),
     .word              (adip_word)
@@ -483,6 +486,7 @@ module bolus_core #(
     .po_read_valid    (po_read_valid),
     .po_failed_columns(po_failed_columns),
     .po_erasure_rows  (po_erasure_rows),
+    .po_sweep_cycles  (po_sweep_cycles),
     .po_busy          (po_busy)
   );
 

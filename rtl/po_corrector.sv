@@ -41,6 +41,7 @@ module po_corrector
   // STATUS
   output logic [7:0]   po_failed_columns,
   output logic [7:0]   po_erasure_rows,
+  output logic [15:0]  po_sweep_cycles,   // first sweep read to last, of the last block
   output logic         po_busy
 );
 
@@ -191,6 +192,30 @@ module po_corrector
         if (group_base == LastGroupBase) sweep_active <= 1'b0;
       end else begin
         sweep_row <= sweep_row + 8'd1;
+      end
+    end
+  end
+
+  // SWEEP CYCLE COUNT
+  // Row 0 of group 0 never waits, so the cycles with sweep_active high run from the first sweep
+  // read to the last one.
+  logic [15:0] sweep_cycle_count;
+  logic        sweep_final_issue;
+
+  assign sweep_final_issue = sweep_issue && sweep_row_last && (group_base == LastGroupBase);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_cycle_count <= 16'd0;
+      po_sweep_cycles <= 16'd0;
+    end else if (setup_state == SetupIdle && decode_start) begin
+      sweep_cycle_count <= 16'd0;
+    end else if (sweep_active) begin
+      if (sweep_cycle_count != 16'hffff) begin
+        sweep_cycle_count <= sweep_cycle_count + 16'd1;
+      end
+      if (sweep_final_issue) begin
+        po_sweep_cycles <= (sweep_cycle_count == 16'hffff) ? 16'hffff : sweep_cycle_count + 16'd1;
       end
     end
   end

@@ -49,6 +49,7 @@ module spi_registers (
   input  logic [15:0]  edc_fail,
   input  logic [7:0]   po_failed_columns,
   input  logic [7:0]   pi_erasure_rows,
+  input  logic [15:0]  po_sweep_cycles,
   input  logic [15:0]  dropped_blocks,
   input  logic [7:0]   adip_word_count,
   input  logic [2:0]   adip_corrected_count,
@@ -75,6 +76,7 @@ module spi_registers (
   localparam logic [6:0] ADDRESS_PO_FAILED      = 7'h08;
   localparam logic [6:0] ADDRESS_PI_ERASURES    = 7'h09;
   localparam logic [6:0] ADDRESS_DROPPED_BLOCKS = 7'h0A;
+  localparam logic [6:0] ADDRESS_PO_SWEEP       = 7'h0B;
   localparam logic [6:0] ADDRESS_NCO_FREQ_HI    = 7'h0C;
   localparam logic [6:0] ADDRESS_NCO_FREQ_LO    = 7'h0D;
   localparam logic [6:0] ADDRESS_LOOP_GAIN      = 7'h0E;
@@ -303,6 +305,7 @@ module spi_registers (
       ADDRESS_PO_FAILED:      read_value = {8'd0, po_failed_columns};
       ADDRESS_PI_ERASURES:    read_value = {8'd0, pi_erasure_rows};
       ADDRESS_DROPPED_BLOCKS: read_value = dropped_blocks;
+      ADDRESS_PO_SWEEP:       read_value = po_sweep_cycles;
       ADDRESS_NCO_FREQ_HI:    read_value = nco_frequency_high;
       ADDRESS_NCO_FREQ_LO:    read_value = nco_frequency_low;
       ADDRESS_LOOP_GAIN:      read_value = {6'd0, loop_gain};

@@ -89,29 +89,33 @@ module wobble_pll (
   logic signed [33:0] integral_step;
   logic               integral_valid;
   logic signed [34:0] integral_sum;
+  logic               sum_valid;
   logic signed [31:0] integral_term;
 
   assign error_scaled = 32'(phase_error) <<< 15;
   assign proportional_shifted = error_scaled >>> proportional_shift;
   assign proportional_term = proportional_enable ? proportional_shifted : 32'sd0;
-  assign integral_sum = 35'(integral) + 35'(integral_step);
   assign integral_term = 32'(integral >>> 8);
 
-  // The integral step is shifted into a register of its own and added one
-  // cycle later, to keep the shifter and the saturating add apart.
+  // The integral update takes three cycles (shift, add, saturate) out of
+  // the four between samples, to keep each step short.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       integral       <= '0;
       integral_step  <= '0;
+      integral_sum   <= '0;
       integral_valid <= 1'b0;
+      sum_valid      <= 1'b0;
       nco_increment  <= '0;
     end else begin
       nco_increment  <= nco_frequency + proportional_term + integral_term;
       integral_valid <= detector_valid;
+      sum_valid      <= integral_valid;
       if (detector_valid) integral_step <= 34'(error_scaled) >>> integral_shift;
+      if (integral_valid) integral_sum <= 35'(integral) + 35'(integral_step);
       if (!integral_enable) begin
         integral <= '0;
-      end else if (integral_valid) begin
+      end else if (sum_valid) begin
         if (integral_sum[34] == integral_sum[33]) integral <= 34'(integral_sum);
         else                                       integral <= {integral_sum[34], {33{~integral_sum[34]}}};
       end

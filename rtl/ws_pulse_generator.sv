@@ -40,7 +40,7 @@ module ws_pulse_generator (
   logic [DESCRIPTORS-1:0][4:0]  descriptor_distance; // bits since the mark start
   logic [DESCRIPTORS-1:0][3:0]  descriptor_entry;    // strategy entry, run length - 3
   logic [WINDOW-1:0][15:0]      window;              // eight 2-bit levels of channel bit c+j
-  logic [7:0][30:0]             slot_offset;         // k times NCO_FREQ
+  logic [7:0][30:0]             slot_offset;         // k times NCO_FREQ[27:0]
 
   // CLOCK GATE
   // One more clocked cycle after write_enable falls clears the pipeline.
@@ -63,34 +63,58 @@ module ws_pulse_generator (
   assign underrun_event = write_enable && (5'(advance) > channel_count);
 
   // SLOT OFFSETS
-  // NCO_FREQ is static while writing, so its multiples are registered here.
+  // NCO_FREQ is static while writing. The odd multiples need an adder and are registered here,
+  // the even ones are shifts.
+  logic [27:0] frequency;
+  logic [30:0] frequency_times_3;
+  logic [30:0] frequency_times_5;
+  logic [30:0] frequency_times_7;
+
+  assign frequency = nco_frequency[27:0];
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_offset <= '0;
+      frequency_times_3 <= '0;
+      frequency_times_5 <= '0;
+      frequency_times_7 <= '0;
     end else begin
-      slot_offset[0] <= '0;
-      slot_offset[1] <= 31'(nco_frequency[27:0]);
-      slot_offset[2] <= 31'(nco_frequency[27:0]) << 1;
-      slot_offset[3] <= 31'(nco_frequency[27:0]) + (31'(nco_frequency[27:0]) << 1);
-      slot_offset[4] <= 31'(nco_frequency[27:0]) << 2;
-      slot_offset[5] <= 31'(nco_frequency[27:0]) + (31'(nco_frequency[27:0]) << 2);
-      slot_offset[6] <= (31'(nco_frequency[27:0]) << 1) + (31'(nco_frequency[27:0]) << 2);
-      slot_offset[7] <= (31'(nco_frequency[27:0]) << 3) - 31'(nco_frequency[27:0]);
+      frequency_times_3 <= 31'(frequency) + (31'(frequency) << 1);
+      frequency_times_5 <= 31'(frequency) + (31'(frequency) << 2);
+      frequency_times_7 <= (31'(frequency) << 3) - 31'(frequency);
     end
   end
 
+  assign slot_offset[0] = '0;
+  assign slot_offset[1] = 31'(frequency);
+  assign slot_offset[2] = 31'(frequency) << 1;
+  assign slot_offset[3] = frequency_times_3;
+  assign slot_offset[4] = 31'(frequency) << 2;
+  assign slot_offset[5] = frequency_times_5;
+  assign slot_offset[6] = frequency_times_3 << 1;
+  assign slot_offset[7] = frequency_times_7;
+
   // SLOT LEVELS
   // Slot k is at nco_phase + k * NCO_FREQ / 2. The sum is formed at twice the scale so that
-  // the half step stays exact, and bits 31:25 give the eighth of T counted from bit c.
+  // the half step stays exact, and bits 31:25 give the eighth of T counted from bit c. With
+  // NCO_FREQ below 2^28 slot k lies within bits c to c+k, so its multiplexer covers only those.
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot
     logic [31:0] slot_sum;
     logic [6:0]  slot_eighth;
-    logic [15:0] slot_bit;
+    logic [1:0]  slot_level;
 
     assign slot_sum = {4'd0, nco_phase[26:0], 1'b0} + {1'b0, slot_offset[slot]};
     assign slot_eighth = slot_sum[31:25];
-    assign slot_bit = window[slot_eighth[5:3]];
-    assign code_next[2*slot +: 2] = (!write_enable || slot_eighth[6]) ? 2'd0 : slot_bit[2*slot_eighth[2:0] +: 2];
+
+    always_comb begin
+      slot_level = 2'd0;
+      for (int j = 0; j <= slot; j++) begin
+        if (slot_eighth[6:3] == 4'(j)) begin
+          slot_level = window[j][2*slot_eighth[2:0] +: 2];
+        end
+      end
+    end
+
+    assign code_next[2*slot +: 2] = write_enable ? slot_level : 2'd0;
   end
 
   // MARK DESCRIPTORS

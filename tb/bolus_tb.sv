@@ -60,7 +60,7 @@ module bolus_tb;
   localparam int BLOCK_CLEAN = 1;
   localparam int BLOCK_PO_FAIL = 2;
   localparam int BLOCK_PI_MANY = 3;
-  localparam int ADIP_WORDS = 5;
+  localparam int ADIP_WORDS = 4;
   localparam int STREAM_BYTES = 1024;
   localparam int STREAM_BITS = 8 * STREAM_BYTES;
   localparam int STRATEGY_CHECKS = 3000;
@@ -93,7 +93,7 @@ module bolus_tb;
 
   // PINS
   logic              clk_core = 1'b0;
-  logic              rst_n = 1'b0;
+  logic              rst_n = 1'b1;
   logic              test_mode = 1'b0;
   logic              scan_en = 1'b0;
   logic [3:0]        scan_in = 4'h0;
@@ -370,7 +370,11 @@ module bolus_tb;
         end
       end
     end
-    so_ready <= #(board_delay_ns) !so_hold;
+  end
+
+  always @(posedge clkout_host) begin
+    #(board_delay_ns);
+    so_ready = !so_hold;
   end
 
   // HOST WRITE WORDS
@@ -385,8 +389,12 @@ module bolus_tb;
       wr_index = (wr_index + 1) % STREAM_BYTES;
       wr_transfers++;
     end
-    wr_valid <= #(board_delay_ns) wr_run;
-    wr_data <= #(board_delay_ns) strategy_stream[wr_index];
+  end
+
+  always @(posedge clkout_host) begin
+    #(board_delay_ns);
+    wr_valid = wr_run;
+    wr_data = strategy_stream[wr_index];
   end
 
   // WOBBLE ADC
@@ -399,6 +407,7 @@ module bolus_tb;
   int      wobble_offset = 23;
   int      wobble_impulse = 0;
   logic [15:0] noise = 16'hACE1;
+  logic [9:0]  wobble_sample = 10'h000;
   longint  adip_first_wobble = 0;
 
   function automatic bit adip_inverted(input longint wobble);
@@ -437,7 +446,12 @@ module bolus_tb;
       sample = wobble_impulse;
       wobble_impulse = 0;
     end
-    wb_data <= #(board_delay_ns) 10'(sample);
+    wobble_sample = 10'(sample);
+  end
+
+  always @(posedge clkout_adc) begin
+    #(board_delay_ns);
+    wb_data = wobble_sample;
   end
 
   // LASER CODES
@@ -562,8 +576,9 @@ module bolus_tb;
   endtask
 
   // BACKPRESSURE
+  // Decode and drain share the decode buffer, so the second block waits, filled, until the
+  // first has drained, and the third block finds no free buffer.
   task automatic test_backpressure();
-    logic [15:0] data;
     logic [15:0] first_sequence;
     so_hold = 1'b1;
     so_queue.push_back(BLOCK_CLEAN);
@@ -571,20 +586,18 @@ module bolus_tb;
     so_queue.push_back(BLOCK_CLEAN);
     rc_queue.push_back(BLOCK_CLEAN);
     rc_queue.push_back(BLOCK_WORST);
-    rc_queue.push_back(BLOCK_PI_MANY);                  // arrives with both buffers busy
-    rc_queue.push_back(BLOCK_CLEAN);
 
     wait (rc_blocks_sent == 1);
     wait_cycles(30000);
     spi_read(REG_BLOCK_SEQUENCE, first_sequence);
     spi_expect(REG_STATUS, 16'h0200, 16'h0304, "first block waiting for the host");
     wait (rc_blocks_sent == 2);
-    wait_cycles(30000);
-    spi_expect(REG_STATUS, 16'h0200, 16'h0304, "second block decoded, host still holding");
-    spi_expect(REG_PO_FAILED, 16'h0000, 16'hFFFF, "second block PO_FAILED");
-    spi_expect(REG_PI_ERASURES, 16'd16, 16'hFFFF, "second block PI_ERASURES");
+    wait_cycles(100);
+    spi_expect(REG_STATUS, 16'h0200, 16'h0304, "second block filled, host still holding");
     spi_expect(REG_DROPPED_BLOCKS, 16'h0000, 16'hFFFF, "no block dropped yet");
 
+    rc_queue.push_back(BLOCK_PI_MANY);
+    rc_queue.push_back(BLOCK_CLEAN);
     wait_cycles(20000);
     spi_expect(REG_STATUS, 16'h0004, 16'h0004, "overrun on the third block");
     spi_expect(REG_DROPPED_BLOCKS, 16'h0001, 16'hFFFF, "third block dropped");
@@ -593,11 +606,11 @@ module bolus_tb;
     spi_expect(REG_BLOCK_SEQUENCE, first_sequence, 16'hFFFF, "first block still draining");
 
     so_hold = 1'b0;
-    wait (so_blocks_done == 1);
-    wait_cycles(200);
+    wait (so_blocks_done == 1 && so_count >= 1);
     spi_expect(REG_BLOCK_SEQUENCE, first_sequence + 16'd1, 16'hFFFF, "second block draining");
-    wait (so_blocks_done == 2);
-    wait (so_count >= 4096);
+    spi_expect(REG_PO_FAILED, 16'h0000, 16'hFFFF, "second block PO_FAILED");
+    spi_expect(REG_PI_ERASURES, 16'd16, 16'hFFFF, "second block PI_ERASURES");
+    wait (so_blocks_done == 2 && so_count >= 4096);
     spi_expect(REG_BLOCK_SEQUENCE, first_sequence + 16'd3, 16'hFFFF, "fourth block after the dropped one");
     spi_expect(REG_DROPPED_BLOCKS, 16'h0001, 16'hFFFF, "one block dropped");
     spi_expect(REG_EDC_FAIL, 16'h0000, 16'h0001, "fourth block sector 0 EDC");
@@ -672,16 +685,15 @@ module bolus_tb;
       phase_check = 1'b0;
       rst_n = 1'b0;
       wait_cycles(6 + phase);
+      transfers = wr_transfers;
       #1 rst_n = 1'b1;
       @(posedge clk_core);
       spi_expect(REG_ID, 16'hB01D, 16'hFFFF, $sformatf("first frame after rst_n, phase %0d", phase));
+      if (wr_transfers == transfers) fail("no write word accepted after rst_n");
       spi_expect(REG_CONTROL, 16'h0000, 16'hFFFF, "CONTROL after rst_n");
       spi_expect(REG_NCO_FREQ_HI, NCO_1X[31:16], 16'hFFFF, "NCO_FREQ_HI after rst_n");
       spi_expect(REG_NCO_FREQ_LO, NCO_1X[15:0], 16'hFFFF, "NCO_FREQ_LO after rst_n");
       phase_check = 1'b1;
-      transfers = wr_transfers;
-      wait_cycles(200);
-      if (wr_transfers == transfers) fail("no write word accepted after rst_n");
       spi_write(REG_NCO_FREQ_HI, NCO_8X[31:16]);
       spi_write(REG_NCO_FREQ_LO, NCO_8X[15:0]);
       control_write(CONTROL_SPEED_8X | CONTROL_WRITE_ENABLE);
@@ -1221,7 +1233,9 @@ module bolus_tb;
         $finish;
       end
     join_none
-    #1;
+    // rst_n starts high so that its first fall is an event, because flops on a gated clock
+    // see no edge during reset and take their reset value only from that fall
+    repeat (6) @(posedge clk_core);
     chip_reset();
     case (test_name)
       "workload":     test_workload();

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""PO decoder model and test vectors for the po_corrector unit testbench."""
 
 import os
 import random

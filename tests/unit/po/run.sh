@@ -1,5 +1,4 @@
 #!/bin/sh
-# Usage: run.sh [build folder] [lanes]
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)

@@ -24,6 +24,7 @@ $(BUILD_DIR)/rs/Vadip_rs_tb: $(RTL) adip_rs_tb.sv
 
 latency: $(BUILD_DIR)/wobble/Vwobble_tb
 	$< +latency=1 +speed8x=1
+	$< +latency=1 +speed8x=0
 
 adip_1x: $(BUILD_DIR)/wobble/Vwobble_tb
 	$< +speed8x=0 +cycles=1400000 +words=1

@@ -7,11 +7,12 @@ module wobble_tb;
   // SETTINGS
   localparam real CORE_PERIOD_PS = 9434.0;
   localparam real SAMPLE_RATE = 26.5e6;
-  localparam logic [31:0] NCO_FREQ_1X = 32'h01F9_6E2D;
+  localparam logic [31:0] NCO_FREQ_1X = 32'h01F9_6E52;
 
   int  test_speed_8x;
   int  test_latency;
-  int  cycles;
+  int  cycles = 0;
+  int  run_cycles;
   real wobble_frequency;
   real amplitude;
   real dc_offset;
@@ -335,15 +336,12 @@ module wobble_tb;
   initial begin
     if (!$value$plusargs("speed8x=%d", test_speed_8x)) test_speed_8x = 0;
     if (!$value$plusargs("latency=%d", test_latency)) test_latency = 0;
-    if (!$value$plusargs("cycles=%d", cycles)) cycles = 200000;
+    if (!$value$plusargs("cycles=%d", run_cycles)) run_cycles = 200000;
     if (!$value$plusargs("words=%d", words_expected)) words_expected = 0;
     if (!$value$plusargs("offset_ppm=%d", offset_ppm)) offset_ppm = 2000;
     if (!$value$plusargs("amplitude=%d", amplitude_setting)) amplitude_setting = 300;
     if (!$value$plusargs("reset_cycle=%d", reset_cycle)) reset_cycle = 0;
     begin
-      int total;
-      total = cycles;
-      cycles = 0;
       amplitude = $itor(amplitude_setting);
       dc_offset = 37.0;
       noise = 6.0;
@@ -385,7 +383,7 @@ module wobble_tb;
         if (pll_lock || sync_found || word_count != 8'd0) $error("outputs not cleared by the reset");
       end
 
-      while (cycles < total) @(posedge clk);
+      while (cycles < run_cycles) @(posedge clk);
       $display("FIGURE lock_cycle %0d", lock_cycle);
       if (error_count > 0)
         $display("FIGURE phase_error_degrees rms %0.2f worst %0.2f over %0d wobbles",

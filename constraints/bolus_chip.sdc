@@ -1,0 +1,226 @@
+source /opt/signoff/sdc.tcl
+
+# MODE
+# func, shift or mbist, from SIGNOFF_MODE or a Tcl variable of the reading session
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {![info exists mode]} {
+  set mode func
+}
+if {$mode ni {func shift mbist}} {
+  error "unknown mode $mode"
+}
+
+set core_period [expr {$mode eq "shift" ? 50.0 : 9.434}]
+set interface_period [expr {4 * $core_period}]
+set rc_period 71.43
+set spi_period 50.0
+
+# INTERFACE REGISTERS
+# The 26.5 MHz interfaces are registered right at their pads, so the registers are found
+# from the ports: capture registers in the fanout of the inputs, launch registers in the
+# fanin of the outputs. Every other name that these constraints use is a port.
+set capture_ports [get_ports {wb_data[*] wr_data[*] wr_valid so_ready}]
+set launch_ports [get_ports {ld_code[*] so_data[*] so_valid wr_ready}]
+
+proc is_register {inst} {
+  return [expr {[get_full_name $inst] in [lmap cell [all_registers -cells] {get_full_name $cell}]}]
+}
+
+proc register_pins {pins pin_name} {
+  set found {}
+  foreach pin $pins {
+    set inst [get_cells -of_objects $pin]
+    if {[is_register $inst]} {
+      lappend found [get_pins -of_objects $inst -filter "name == $pin_name"]
+    }
+  }
+  return $found
+}
+
+# SRAM select registers drive A_BIST_EN of each macro, through buffers at most.
+proc select_register_outputs {} {
+  set outputs {}
+  foreach pin [get_pins -hierarchical */A_BIST_EN] {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    while {![is_register [get_cells -of_objects $driver]]} {
+      set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    }
+    lappend outputs $driver
+  }
+  return [lsort -unique $outputs]
+}
+
+# Test clock multiplexers: test_mode selects clk_core on input A1.
+proc test_clock_muxes {} {
+  set selects [get_fanout -from [get_ports test_mode] -flat -trace_arcs all]
+  set clocks [get_fanout -from [get_ports clk_core] -flat -trace_arcs all]
+  set muxes {}
+  foreach cell [get_cells -filter "ref_name =~ sg13g2_mux2*" *] {
+    set name [get_full_name $cell]
+    if {[get_pins $name/S] in $selects && [get_pins $name/A1] in $clocks} {
+      lappend muxes $cell
+    }
+  }
+  return $muxes
+}
+
+# CORE CLOCK
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+
+# FORWARDED AND ASYNCHRONOUS CLOCKS
+# In shift the test clock multiplexers put every flop on clk_core, and the forwarded clock
+# pins are plain outputs.
+if {$mode ne "shift"} {
+  create_generated_clock -name clkout_adc -source [get_ports clk_core] -divide_by 4 [get_ports clkout_adc]
+  create_generated_clock -name clkout_ld -source [get_ports clk_core] -divide_by 4 [get_ports clkout_ld]
+  create_generated_clock -name clkout_host -source [get_ports clk_core] -divide_by 4 [get_ports clkout_host]
+  create_clock -name rc_clk -period $rc_period [get_ports rc_clk]
+  create_clock -name spi_sck -period $spi_period [get_ports spi_sck]
+}
+
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# OCV
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# CASE ANALYSIS
+# Functional and MBIST modes hold the test pins low. The select registers of the SRAM
+# wrappers choose between the functional and the BIST port of every macro, so func holds them
+# at 0 and mbist at 1, which times only the BIST port at speed.
+switch $mode {
+  func {
+    set_case_analysis 0 [get_ports test_mode]            ;# functional clocks and resets
+    set_case_analysis 0 [get_ports scan_en]              ;# flops take D
+    set_case_analysis 0 [select_register_outputs]        ;# SRAM functional ports
+  }
+  shift {
+    set_case_analysis 1 [get_ports test_mode]            ;# clk_core everywhere, resets bypassed
+    set_case_analysis 1 [get_ports scan_en]              ;# flops take the chain
+    set_case_analysis 1 [get_ports rst_n]                ;# the tester holds reset released
+  }
+  mbist {
+    set_case_analysis 0 [get_ports test_mode]            ;# functional clocks and resets
+    set_case_analysis 0 [get_ports scan_en]              ;# flops take D
+    set_case_analysis 1 [select_register_outputs]        ;# SRAM BIST ports
+  }
+}
+
+# TEST CLOCK MULTIPLEXERS
+# OpenSTA passes clk_core through a test clock multiplexer even while test_mode deselects it,
+# so that input is disabled by hand in the functional and MBIST modes.
+if {$mode ne "shift"} {
+  foreach cell [test_clock_muxes] {
+    set_disable_timing -from A1 -to X $cell              ;# test clock input, deselected
+  }
+}
+
+# BOARD
+# A buffer of drive 4 drives every input, clocks included, and every output sees 5 pF.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 5.0 [all_outputs]
+
+if {$mode eq "shift"} {
+  # SHIFT PORTS
+  # The tester drives and strobes every pin against clk_core at 40% of the shift period.
+  set outside [at_mean_arrival clk_core]
+  set inputs [get_ports -filter "direction == input && name != clk_core" *]
+  set_input_delay {*}$outside -max [expr {0.4 * $core_period}] $inputs
+  set_input_delay {*}$outside -min 0.0 $inputs
+  set_output_delay {*}$outside -max [expr {0.4 * $core_period}] [all_outputs]
+  set_output_delay {*}$outside -min 0.0 [all_outputs]
+  return
+}
+
+# WOBBLE ADC
+set outside [at_mean_arrival clkout_adc]
+set_input_delay {*}$outside -max [expr {0.5 * $interface_period}] [get_ports {wb_data[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {wb_data[*]}]
+
+# HOST WRITE WORDS
+# wr_ready is launched like the sector stream, at 45%.
+set outside [at_mean_arrival clkout_host]
+set_input_delay {*}$outside -max [expr {0.5 * $interface_period}] [get_ports {wr_data[*] wr_valid}]
+set_input_delay {*}$outside -min 0.0 [get_ports {wr_data[*] wr_valid}]
+set_output_delay {*}$outside -max [expr {0.45 * $interface_period}] [get_ports wr_ready]
+set_output_delay {*}$outside -min 0.0 [get_ports wr_ready]
+
+# SECTOR STREAM
+# so_ready is captured like the write words, at 50%.
+set_input_delay {*}$outside -max [expr {0.5 * $interface_period}] [get_ports so_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports so_ready]
+set_output_delay {*}$outside -max [expr {0.45 * $interface_period}] [get_ports {so_data[*] so_valid}]
+set_output_delay {*}$outside -min 0.0 [get_ports {so_data[*] so_valid}]
+
+# LASER DRIVER
+set outside [at_mean_arrival clkout_ld]
+set_output_delay {*}$outside -max [expr {0.45 * $interface_period}] [get_ports {ld_code[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {ld_code[*]}]
+
+# READ CHANNEL
+set outside [at_mean_arrival rc_clk]
+set_input_delay {*}$outside -max [expr {0.4 * $rc_period}] [get_ports {rc_data[*] rc_valid rc_sync}]
+set_input_delay {*}$outside -min 0.0 [get_ports {rc_data[*] rc_valid rc_sync}]
+
+# SPI
+# spi_miso is launched on a rising edge and sampled by the host on the next one, at 40%.
+set outside [at_mean_arrival spi_sck]
+set_input_delay {*}$outside -max [expr {0.4 * $spi_period}] [get_ports {spi_csn spi_mosi}]
+set_input_delay {*}$outside -min 0.0 [get_ports {spi_csn spi_mosi}]
+set_output_delay {*}$outside -max [expr {0.4 * $spi_period}] [get_ports spi_miso]
+set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
+
+# CLOCK, RESET AND TEST PORTS
+# Static in these modes, but constrained at 40% of the core clock so that no port goes
+# unchecked. The scan outputs carry the last flop of each chain.
+set outside [at_mean_arrival clk_core]
+set static_inputs [get_ports {rst_n test_mode scan_en scan_in[*]}]
+set_input_delay {*}$outside -max [expr {0.4 * $core_period}] $static_inputs
+set_input_delay {*}$outside -min 0.0 $static_inputs
+set_output_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# FORWARDED CLOCK PINS
+# Each forwarded clock leaves its register like data. Held to the core clock edge, its own
+# insertion delay stays within one core period.
+set_output_delay {*}$outside -max 0.0 [get_ports {clkout_adc clkout_ld clkout_host}]
+set_output_delay {*}$outside -min 0.0 [get_ports {clkout_adc clkout_ld clkout_host}]
+
+# INTERFACE MULTICYCLE PATHS
+# Input registers load on phase_enable[2], three core cycles after the forwarded clock rises,
+# so data launched at that edge has three core cycles to arrive. The hold check stays at the
+# launch edge itself.
+set capture_pins [register_pins [get_fanout -from $capture_ports -endpoints_only -flat] D]
+set_multicycle_path -setup -end 3 -from $capture_ports -to $capture_pins
+set_multicycle_path -hold -end 2 -from $capture_ports -to $capture_pins
+
+# Output registers load on phase_enable[0], one core cycle after the forwarded clock rises, so
+# their data has three core cycles before the next rising edge. The hold check stays at the
+# edge where the forwarded clock rises.
+set launch_pins [register_pins [get_fanin -to $launch_ports -startpoints_only -flat] CLK]
+set_multicycle_path -setup -start 3 -from $launch_pins -to $launch_ports
+set_multicycle_path -hold -start 2 -from $launch_pins -to $launch_ports
+
+# RESET
+# rst_n is asynchronous. It is bounded to one core period on the way to every reset pin, and
+# its release is synchronized on chip, so it has no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# CLOCK DOMAIN CROSSINGS
+# Gray pointers, toggles and resets between clk_core and the read-channel and SPI clocks pass
+# two-flop synchronizers. Each crossing is bounded to one core period so that no Gray bit
+# overtakes another, and has no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks rc_clk] -to [get_clocks clk_core]   ;# FIFO write pointer, status
+set_false_path -hold -from [get_clocks rc_clk] -to [get_clocks clk_core]                               ;# synchronized
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rc_clk]   ;# FIFO read pointer, read reset
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rc_clk]                               ;# synchronized
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk_core]  ;# request toggle, hold register
+set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk_core]                              ;# synchronized
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks spi_sck]  ;# read word for spi_miso
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sck]                              ;# synchronized

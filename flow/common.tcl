@@ -1,0 +1,47 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+# VIEWS
+proc read_views {} {
+  global tech_lef lefs libs
+  read_lef $tech_lef
+  foreach lef $lefs {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib $libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# PARASITIC ESTIMATES
+# Layer values of the kit's flow, with Metal1 capacitance set to a tiny positive value as there.
+proc set_estimates {} {
+  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+  set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+}
+
+proc load_checkpoint {odb} {
+  read_views
+  read_db $odb
+  set_estimates
+}
+
+proc read_constraints {mode} {
+  global sdc_file
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $sdc_file
+}
+
+proc write_checkpoint {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  puts "CHECKPOINT $build_dir/$name.odb"
+}

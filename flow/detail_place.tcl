@@ -1,0 +1,34 @@
+source flow/common.tcl
+load_checkpoint $build_dir/3_2_scan_stitch.odb
+read_constraints func
+set_dont_use $dont_use_cells
+
+# ELECTRICAL REPAIR
+# Buffers the stitched scan enable and long nets before legalization.
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+# Slow corner with the SDC's 5% derates, on placement parasitics.
+estimate_parasitics -placement
+report_design_area
+puts [format "RESULT wns %.3f tns %.3f hold %.3f" \
+  [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+report_checks -path_delay max -corner slow -group_path_count 3 -format full
+report_checks -path_delay min -corner fast -group_path_count 3
+
+# CONGESTION ESTIMATE
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal $min_route_layer-$max_route_layer
+global_route -allow_congestion -congestion_report_file $build_dir/congestion.rpt
+
+write_checkpoint 3_place

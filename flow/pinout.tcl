@@ -1,0 +1,132 @@
+# PAD ORDER
+# West and south run bottom to top and left to right, as do east and north.
+proc bits {name first last} {
+  set step [expr {$last >= $first ? 1 : -1}]
+  set names {}
+  for {set i $first} {$i != $last + $step} {incr i $step} {
+    lappend names "$name\[$i\]"
+  }
+  return $names
+}
+
+set pad_order(IO_WEST) [concat \
+  [bits rc_data 0 3] rc_clk [bits rc_data 4 7] rc_valid rc_sync \
+  VDD VSS IOVDD IOVSS \
+  [bits wb_data 0 4] clkout_adc [bits wb_data 5 9]]
+
+set pad_order(IO_EAST) [concat \
+  so_ready so_valid [bits so_data 0 7] \
+  VSS VDD IOVSS IOVDD \
+  [bits ld_code 0 7] clkout_ld [bits ld_code 8 15]]
+
+set pad_order(IO_NORTH) [concat \
+  spi_sck spi_csn spi_mosi spi_miso \
+  VDD VSS [bits wr_data 0 3] VDD VSS [bits wr_data 4 7] \
+  wr_valid wr_ready clkout_host]
+
+set pad_order(IO_SOUTH) [concat \
+  scan_in\[0\] scan_in\[1\] VDD VSS scan_in\[2\] scan_in\[3\] \
+  test_mode clk_core rst_n scan_en \
+  scan_out\[0\] scan_out\[1\] VDD VSS scan_out\[2\] scan_out\[3\]]
+
+# IO ROWS
+set block [ord::get_db_block]
+set io_offset [expr {$bondpad_size + $sealring_offset}]
+make_fake_io_site -name IOLibSite -width 1 -height $pad_length
+make_fake_io_site -name IOLibCSite -width $pad_length -height $pad_length
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $io_offset
+
+# SUPPLY PADS
+# Supply pads of the netlist are taken in name order; missing ones are created here.
+set supply_master(VDD) sg13g2_IOPadVdd
+set supply_master(VSS) sg13g2_IOPadVss
+set supply_master(IOVDD) sg13g2_IOPadIOVdd
+set supply_master(IOVSS) sg13g2_IOPadIOVss
+foreach supply {VDD VSS IOVDD IOVSS} {
+  set supply_pads($supply) {}
+}
+foreach inst [$block getInsts] {
+  foreach supply {VDD VSS IOVDD IOVSS} {
+    if {[[$inst getMaster] getName] eq $supply_master($supply)} {
+      lappend supply_pads($supply) [$inst getName]
+    }
+  }
+}
+foreach supply {VDD VSS IOVDD IOVSS} {
+  set supply_pads($supply) [lsort -dictionary $supply_pads($supply)]
+  set needed 0
+  foreach side [array names pad_order] {
+    incr needed [llength [lsearch -all -exact $pad_order($side) $supply]]
+  }
+  if {[llength $supply_pads($supply)] > $needed} {
+    error "the netlist has [llength $supply_pads($supply)] $supply pads for $needed places"
+  }
+  for {set i [llength $supply_pads($supply)]} {$i < $needed} {incr i} {
+    lappend supply_pads($supply) "u_pad_[string tolower $supply]_$i"
+  }
+}
+
+# SIGNAL PADS
+proc pad_of_port {block port} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "port $port reaches no pad cell"
+}
+
+# PLACEMENT
+# Pads are spread evenly between the corners, centred in equal slots.
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set row_start [expr {$io_offset + $pad_length}]
+set row_length [expr {$die_width - 2 * $row_start}]
+set placed_ports {}
+foreach side {IO_WEST IO_EAST IO_NORTH IO_SOUTH} {
+  set count [llength $pad_order($side)]
+  set slot [expr {$row_length / $count}]
+  if {$slot < $pad_width} {
+    error "$side holds $count pads in $row_length um"
+  }
+  set index 0
+  foreach entry $pad_order($side) {
+    set location [expr {round($row_start + $index * $slot + ($slot - $pad_width) / 2.0)}]
+    if {[info exists supply_master($entry)]} {
+      set name [lindex $supply_pads($entry) 0]
+      set supply_pads($entry) [lrange $supply_pads($entry) 1 end]
+      place_pad -master $supply_master($entry) -row $side -location $location $name
+    } else {
+      place_pad -row $side -location $location [pad_of_port $block $entry]
+      lappend placed_ports $entry
+    }
+    incr index
+  }
+}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $placed_ports} {
+    error "port [$bterm getName] has no place in the pad order"
+  }
+}
+
+# PAD SUPPLIES
+# The ring nets must exist before the pads are joined by abutment.
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+
+# CORNERS, FILLERS AND BOND PADS
+place_corners sg13g2_Corner
+foreach side {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $side sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+connect_by_abutment
+place_bondpad -bond bondpad_70x70 [get_cells * -filter "ref_name =~ sg13g2_IOPad*"] -offset [list 5.0 [expr {-$bondpad_size}]]
+remove_io_rows

@@ -1,0 +1,65 @@
+# DESIGN
+set design bolus_chip
+set build_dir build/$design
+set sdc_file constraints/bolus_chip.sdc
+set sram_master RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+# KIT VIEWS
+# The flow reads the views that sign-off reads, so the layout is made with the same LEFs.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set lefs [list \
+  $platform/lef/sg13g2_stdcell.lef \
+  $platform/lef/sg13g2_io.lef \
+  $platform/lef/bondpad_70x70.lef \
+  $platform/lef/$sram_master.lef]
+
+# The SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, which stops the resizer
+# (RSZ-0169). The flow reads a run-time copy in build/kit with the table's own limit, 0.064 pF.
+set libs(slow) [list \
+  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  build/kit/${sram_master}_slow_1p08V_125C.lib]
+set libs(typ) [list \
+  $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  build/kit/${sram_master}_typ_1p20V_25C.lib]
+set libs(fast) [list \
+  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  build/kit/${sram_master}_fast_1p32V_m55C.lib]
+
+# SYNTHESIS
+set clock_period_ps 9434
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# FLOORPLAN
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set target_utilization 0.52
+set scan_flop_area 68.9                  ;# sg13g2_sdfrbp_1, so the outline already holds the scan flops
+set pad_length 180.0
+set pad_width 80.0
+set bondpad_size 70.0
+set sealring_offset 70.0
+set core_margin 30.0                     ;# pad inner edge to core edge, room for the core ring
+set macro_gap 10.0                       ;# between abutting back edges, for the Metal5 straps
+set channel_height 120.0                 ;# between facing pin edges
+set macro_halo 10.0
+set channel_mouth 40.0                   ;# soft blockage at each end of a channel
+set strip_shares {0.34 0.40 0.26}        ;# west strip, spine, east strip of the width left by the columns
+set south_share 0.45                     ;# south band of the height left by the columns
+
+# ROUTING
+set min_route_layer Metal2
+set max_route_layer Metal5
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# PLACEMENT
+set place_density 0.60
+set scan_chains 4
+set threads 4

@@ -1,0 +1,82 @@
+yosys -import
+source flow/settings.tcl
+file mkdir $build_dir
+
+# SOURCES
+# RTL_FILES overrides the file list, else design.json, else rtl/ with packages first.
+if {[info exists ::env(RTL_FILES)] && $::env(RTL_FILES) ne ""} {
+  set rtl_files $::env(RTL_FILES)
+} elseif {[file exists design.json]} {
+  set rtl_files [exec python3 -c "import json; print(' '.join(json.load(open('design.json'))\['files'\]))"]
+} else {
+  set packages [lsort [glob rtl/*_pkg.sv]]
+  set others [lsort [glob rtl/*.sv]]
+  set rtl_files [concat $packages [lmap file $others {expr {$file in $packages ? [continue] : $file}}]]
+}
+puts "RTL: $rtl_files"
+
+# Kit cells, pads and SRAMs stay black boxes.
+foreach lib $libs(slow) {
+  read_liberty -lib $lib
+}
+read_slang --top $design {*}$rtl_files
+hierarchy -check -top $design
+
+# Pads and macros stay even where the logic behind them is still unread.
+setattr -set keep 1 t:sg13g2_IOPad* t:RM_IHPSG13_*
+
+# GENERIC SYNTHESIS
+synth -top $design -flatten -noabc
+chformal -remove
+delete t:\$print
+
+# REGISTER NAMES
+splitnets
+yosys rename -wire t:*DFF*
+opt -purge
+
+# FLOPS AND LOGIC
+set dont_use {}
+foreach cell $dont_use_cells {
+  lappend dont_use -dont_use $cell
+}
+set stdcell_lib [lindex $libs(slow) 0]
+dfflibmap -liberty $stdcell_lib {*}$dont_use
+opt
+setundef -zero
+
+set constraints $build_dir/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell sg13g2_buf_4"
+puts $file "set_load 6.0"
+close $file
+abc -script flow/abc.script -liberty $stdcell_lib {*}$dont_use -constr $constraints -D $clock_period_ps
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+opt_clean -purge
+
+# REPORTS AND NETLIST
+check -assert -mapped
+tee -q -o $build_dir/synth_stat.txt stat -liberty $stdcell_lib -liberty [lindex $libs(slow) 1] -liberty [lindex $libs(slow) 2]
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
+
+# LOGIC CELLS
+# Buffers, ties, pads and macros are left out of the count.
+set file [open $build_dir/synth_stat.txt]
+set text [read $file]
+close $file
+set logic_cells 0
+set flops 0
+foreach {line count cell} [regexp -all -inline -line {^\s+(\d+)\s+\S+\s+(sg13g2_\w+)$} $text] {
+  if {[regexp {^sg13g2_(buf_|tie|IOPad)} $cell]} continue
+  incr logic_cells $count
+  if {[regexp {^sg13g2_s?df} $cell]} {
+    incr flops $count
+  }
+}
+set file [open $build_dir/synth_cells.txt w]
+puts $file "logic_cells $logic_cells"
+puts $file "flops $flops"
+close $file
+puts "LOGIC CELLS $logic_cells (flops $flops)"
