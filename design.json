@@ -71,7 +71,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=adip",
+      "+test=strategy",
+      "+test=mbist",
+      "+test=resets",
+      "+test=spi",
+      "+test=latency",
+      "+test=pll"
     ]
   },
   "spec": "doc/plan.rst",

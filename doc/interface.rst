@@ -432,120 +432,135 @@ result is set in EDC_FAIL before the host can take the sector's last byte.
 Register map
 ------------
 
-Registers are 16 bits wide. Unused bits and unused addresses read 0, and
-writes to read-only registers and unused addresses are ignored. Every register
-is on ``clk_core`` and reset by ``rst_n`` only. Soft resets clear the status
-that their path holds, as listed in the reset column of each table.
+Registers are 16 bits wide. Unused bits read 0. Unused addresses (0x0B and
+0x1E to 0x7F) read 0, and writes to them and to read-only registers are
+ignored. Every register is on ``clk_core``. The writable registers are reset
+by ``rst_n`` only. Status is held by the path that produces it and is cleared
+by that path's reset, as the summary lists.
 
 .. list-table:: Register summary
    :header-rows: 1
-   :widths: 12 22 12 54
+   :widths: 10 24 10 36 20
 
    * - Address
      - Name
      - Access
      - Content
+     - Cleared by
    * - 0x00
      - ID
      - RO
      - 0xB01D
+     -
    * - 0x01
      - CONTROL
      - RW
      - soft resets, speed, write enable, latency probe
+     - ``rst_n``
    * - 0x02
      - STATUS
      - RO, W1C
      - reset state, sticky errors, MBIST and decode state
+     - per bit
    * - 0x03
      - MBIST_CONTROL
-     - RW
-     - MBIST start
+     - W
+     - MBIST start, reads 0
+     -
    * - 0x04
      - MBIST_PASS
      - RO
      - pass bit per macro
+     - ``rst_n``
    * - 0x05
      - MBIST_FAIL
      - RO
      - fail bit per macro
+     - ``rst_n``
    * - 0x06
      - BLOCK_SEQUENCE
      - RO
      - sequence number of the draining block
+     - read path
    * - 0x07
      - EDC_FAIL
      - RO
      - failed sectors of that block
+     - read path
    * - 0x08
      - PO_FAILED
      - RO
-     - columns left uncorrected in the last decoded block
+     - columns left uncorrected by PO
+     - read path
    * - 0x09
      - PI_ERASURES
      - RO
-     - rows flagged by PI in the last decoded block
+     - rows flagged by PI
+     - read path
    * - 0x0A
      - DROPPED_BLOCKS
      - RO
      - blocks dropped for overrun
+     - read path
    * - 0x0C, 0x0D
      - NCO_FREQ_HI, NCO_FREQ_LO
      - RW
      - NCO increment per core cycle
+     - ``rst_n``
    * - 0x0E
      - LOOP_GAIN
      - RW
-     - PLL loop filter
+     - PLL loop filter gains
+     - ``rst_n``
    * - 0x0F
      - ADIP_STATUS
      - RO
      - ADIP word count and result
+     - wobble path
    * - 0x10, 0x11
      - ADIP_DATA_HI, ADIP_DATA_LO
      - RO
      - last corrected ADIP data nibbles
+     - wobble path
    * - 0x12 to 0x1D
      - STRATEGY_3T to STRATEGY_14T
      - RW
      - write strategy of each run length
+     - ``rst_n``
 
-.. list-table:: CONTROL (0x01)
+.. list-table:: CONTROL (0x01), reset 0x0000
    :header-rows: 1
-   :widths: 10 18 10 62
+   :widths: 10 18 72
 
-   * - Bits
+   * - Bit
      - Field
-     - Reset
      - Function
    * - 0
      - ``read_reset``
-     - 0
      - 1 holds the read path in reset
    * - 1
      - ``write_reset``
-     - 0
      - 1 holds the write path in reset, after ``wr_ready`` has fallen
    * - 2
      - ``wobble_reset``
-     - 0
      - 1 holds the wobble path in reset
    * - 3
      - ``speed_8x``
-     - 0
-     - (placeholder)
+     - selects the 8x band-pass filter (centre 6.6 MHz), 0 the 1x filter
+       (centre about 860 kHz)
    * - 4
      - ``write_enable``
-     - 0
-     - 1 sends the strategy waveform on ``ld_code``, 0 sends erase
+     - 1 takes channel bits and sends the strategy waveform on ``ld_code``,
+       0 sends erase
    * - 5
      - ``probe``
-     - 0
      - 1 sends the NCO phase on ``ld_code``
+
+In ``test_mode`` the three reset bits are blocked.
 
 .. list-table:: STATUS (0x02)
    :header-rows: 1
-   :widths: 10 30 10 50
+   :widths: 8 26 10 56
 
    * - Bit
      - Field
@@ -554,7 +569,8 @@ that their path holds, as listed in the reset column of each table.
    * - 0
      - read path in reset
      - RO
-     - the ``clk_core`` side of the read path is in reset
+     - ``read_reset`` is set, or the ``rc_clk`` side is in reset, or its
+       reset has been requested and not yet seen
    * - 1
      - read channel in reset
      - RO
@@ -562,11 +578,11 @@ that their path holds, as listed in the reset column of each table.
    * - 2
      - overrun
      - W1C
-     - a block was dropped because no buffer had drained
+     - a block was dropped because no buffer was free
    * - 3
      - PLL lock
      - RO
-     - (placeholder)
+     - the PLL is locked (see below)
    * - 4
      - MBIST running
      - RO
@@ -578,7 +594,8 @@ that their path holds, as listed in the reset column of each table.
    * - 6
      - write path in reset
      - RO
-     -
+     - set once the sequenced write-path reset has asserted, not at the
+       CONTROL write
    * - 7
      - wobble path in reset
      - RO
@@ -598,60 +615,70 @@ that their path holds, as listed in the reset column of each table.
    * - 11
      - run length out of range
      - W1C
-     - a mark shorter than 3T or longer than 14T was sent
+     - a mark outside 3T to 14T, or after a space of 1T or 2T, was sent
 
-All STATUS bits reset to 0, except bits 0, 1, 6 and 7, which are 1 while
-their path is in reset, including during ``rst_n``.
+Writing 1 to bit 2, 10 or 11 clears it, and writing 0 leaves it. A set and a
+clear in the same cycle leave the bit set. Bits 10 and 11 are also cleared by
+the write-path reset, and bit 2 by the read-path reset. After ``rst_n``,
+STATUS reads 0 apart from the live bits once ``rc_clk`` has run, and bits 0
+and 1 stay 1 while it has not.
+
+The PLL counts good wobbles. A wobble is good when its in-phase sum I and
+quadrature sum Q give 2 abs(Q) < abs(I) (a phase error below 26.6 degrees)
+and abs(I) >= 1024, whatever the sign of I. A 6-bit counter goes up 1 on a good
+wobble and down 4 on a bad one, saturating at 0 and 63. Lock sets when the
+counter reaches 63 and clears when it reaches 0.
 
 .. list-table:: MBIST and decode registers
    :header-rows: 1
-   :widths: 22 12 10 56
+   :widths: 22 10 68
 
    * - Register
      - Bits
-     - Reset
      - Meaning
    * - MBIST_CONTROL (0x03)
      - 0
-     - 0
-     - write 1 to start. The bit clears itself. The write is ignored unless
-       the read path is in reset and MBIST is idle.
+     - write 1 to start. The write is dropped unless the read path is in
+       reset and MBIST is not running.
    * - MBIST_PASS (0x04)
      - 9:0
-     - 0
      - macro passed, valid when MBIST done. Bits 0 to 4 are buffer 0's
        macros 0 to 4, bits 5 to 9 buffer 1's.
    * - MBIST_FAIL (0x05)
      - 9:0
-     - 0
      - macro failed, in the same order
    * - BLOCK_SEQUENCE (0x06)
      - 15:0
-     - 0
      - sequence number of the block now draining, else of the last drained
-       block. It counts every block started by ``rc_sync``, dropped or not,
-       and wraps.
+       block. The count starts at 0 after a read-path reset, advances for
+       every block started by ``rc_sync``, dropped or not, and wraps.
    * - EDC_FAIL (0x07)
      - 15:0
-     - 0
-     - bit s is 1 when sector s of that block failed its EDC, valid once that
-       sector has drained
+     - bit s is 1 when sector s of that block failed its EDC. Cleared when a
+       drain starts, set before the host can take the sector's last byte,
+       kept after the drain.
    * - PO_FAILED (0x08)
      - 7:0
-     - 0
-     - columns left uncorrected in the last decoded block
+     - columns left uncorrected by PO. Cleared when a decode starts, counted
+       during it, kept until the next decode starts.
    * - PI_ERASURES (0x09)
      - 7:0
-     - 0
-     - rows flagged by PI in the last decoded block
+     - rows flagged by PI in the block being decoded (0 to 208, more than 16
+       meaning an errors-only decode). Valid 209 core cycles after the
+       decode starts, kept until the next decode starts.
    * - DROPPED_BLOCKS (0x0A)
      - 15:0
-     - 0
      - blocks dropped for overrun, wraps
+
+A decode starts only when no buffer is decoding or draining. PO_FAILED and
+PI_ERASURES therefore describe the block in BLOCK_SEQUENCE from the end of its
+decode until the next block's decode starts, which can be right after its
+drain ends. Firmware reads the four block registers while drain busy is 1, or
+soon after it falls.
 
 .. list-table:: Wobble registers
    :header-rows: 1
-   :widths: 22 12 14 52
+   :widths: 22 10 12 56
 
    * - Register
      - Bits
@@ -664,24 +691,25 @@ their path is in reset, including during ``rst_n``.
    * - NCO_FREQ_LO (0x0D)
      - 15:0
      - 0x6E52
-     - bits 15:0. The reset value is round(2^32 x 817.5 kHz / 106 MHz), the
-       1x wobble. 8x is 0x0FCB7292.
+     - bits 15:0. The reset value, 0x01F96E52, is round(2^32 x 817.5 kHz /
+       106 MHz), the 1x wobble. For 8x firmware writes 0x0FCB7290.
    * - LOOP_GAIN (0x0E)
      - 3:0
-     - (placeholder)
-     - proportional gain as a right shift
+     - 7
+     - kp: the proportional term is the phase error times 2^(15 - kp)
    * -
      - 7:4
-     - (placeholder)
-     - integral gain as a right shift
+     - 8
+     - ki: the integrator adds the phase error times 2^(7 - ki) increment
+       LSBs a sample, and saturates at +-2^25
    * -
      - 8
-     - (placeholder)
-     - proportional path enable
+     - 1
+     - proportional term enable
    * -
      - 9
-     - (placeholder)
-     - integral path enable
+     - 1
+     - integral term enable. 0 also clears the integrator.
    * - ADIP_STATUS (0x0F)
      - 7:0
      - 0
@@ -706,6 +734,16 @@ their path is in reset, including during ``rst_n``.
      - 15:0
      - 0
      - nibbles 4 to 7
+
+LOOP_GAIN resets to 0x0387, the 1x loop (about 14 kHz bandwidth at a wobble
+amplitude of 300 LSB). For 8x firmware writes 0x0324 (kp 4, ki 2, about
+110 kHz). The loop gain follows the wobble amplitude, since there is no AGC,
+so firmware writes NCO_FREQ, LOOP_GAIN and ``speed_8x`` together when it
+changes speed.
+
+An uncorrectable ADIP word leaves ADIP_DATA at the last good word, sets bit 11
+and sets the corrected count to 0. The word count advances for every word.
+All ADIP fields change in the same core cycle.
 
 .. list-table:: STRATEGY_nT (0x12 to 0x1D, n = address - 0x12 + 3)
    :header-rows: 1
@@ -736,16 +774,39 @@ their path is in reset, including during ``rst_n``.
      - T/2
      - cooling length after the last pulse
 
+Every entry resets to an n-2 strategy: d = 1, w1 = 6, m = n-3, wm = 4 and
+c = 2. A mark of n T then has a first pulse from T/8 to 7T/8, n-3 pulses of
+T/2 starting at each following whole T, and 1 T of cooling. The reset value is
+0xA031 + ((n-3) << 7).
+
 .. list-table:: Strategy reset values
    :header-rows: 1
-   :widths: 20 16 64
+   :widths: 16 16 16 16 16 20
 
-   * - Register
-     - Reset
-     - Waveform
-   * - STRATEGY_3T to STRATEGY_14T
-     - (placeholder)
-     -
+   * - 3T
+     - 4T
+     - 5T
+     - 6T
+     - 7T
+     - 8T
+   * - 0xA031
+     - 0xA0B1
+     - 0xA131
+     - 0xA1B1
+     - 0xA231
+     - 0xA2B1
+   * - **9T**
+     - **10T**
+     - **11T**
+     - **12T**
+     - **13T**
+     - **14T**
+   * - 0xA331
+     - 0xA3B1
+     - 0xA431
+     - 0xA4B1
+     - 0xA531
+     - 0xA5B1
 
 ADIP data
 ~~~~~~~~~
@@ -759,6 +820,11 @@ RS(13,8) over GF(16) (x^4+x+1, alpha = 2) with codeword sum N_i x^(12-i) and
 generator the product of (x + alpha^i) for i = 0 to 4. Nibbles 0 to 7 are data
 and 8 to 12 parity, and up to two nibbles are corrected.
 
+The sync search runs only while the PLL is locked and needs an exact match of
+the eight signs. After sync the unit and word positions run freely, and the
+third missed sync in a row, or a loss of lock, restarts the search. Words are
+delivered while sync is found, including words whose own sync was missed.
+
 Resets at the ports
 -------------------
 
@@ -771,24 +837,37 @@ Resets at the ports
    * - ``rst_n``
      - Forwarded clocks stand high, ``ld_code``, ``so_valid``, ``wr_ready``
        and ``spi_miso`` are 0, the registers take their reset values. Read
-       bytes and wobble samples are ignored.
+       bytes, wobble samples and SPI frames are ignored.
    * - read path
-     - ``so_valid`` falls at its next launch phase, cutting a sector in
-       flight. Read bytes are dropped until the path is out of reset and the
-       next ``rc_sync`` arrives. STATUS bits 0 and 1 are 1. BLOCK_SEQUENCE,
-       EDC_FAIL, PO_FAILED, PI_ERASURES and DROPPED_BLOCKS (placeholder:
-       cleared or kept). The stream resumes at sector 0 of the next complete
-       block.
+     - ``so_valid`` falls at the first launch phase after the reset asserts.
+       A byte launched before the reset stays on the pins until then and
+       transfers at the ``clkout_host`` edge in between if ``so_ready`` is
+       high, so at most one byte transfers after the reset asserts. No byte
+       is launched while the path is in reset. Read bytes are dropped, and
+       after release the next ``rc_sync`` starts a block, whose sector 0
+       is the next byte the stream sends. STATUS bits 0 and 1, overrun,
+       BLOCK_SEQUENCE, EDC_FAIL, PO_FAILED, PI_ERASURES and DROPPED_BLOCKS
+       are cleared.
    * - write path
-     - ``wr_ready`` falls at its next launch phase. The reset asserts after
-       the following ``clkout_host`` rising edge, at which no transfer can
-       happen, and ``ld_code`` goes to erase at its next launch phase. Words
-       accepted before are discarded. ``wr_ready`` rises again at a launch
-       phase after the bit is cleared.
+     - ``wr_ready`` falls at its next launch phase. The reset asserts at the
+       following ``clkout_host`` rising edge, 5 to 8 core cycles after the
+       CONTROL write lands, and that edge passes with ``wr_ready`` low. Words
+       accepted before it are discarded with the FIFO. ``ld_code`` goes to
+       erase at its next launch phase (unless the probe is on). STATUS bits
+       10 and 11 are cleared. When the bit is cleared the path leaves reset
+       on the next core cycle, and ``wr_ready`` rises at the next launch
+       phase.
    * - wobble path
-     - Wobble samples are ignored. The NCO holds its reset phase, so the
-       write path consumes no channel bits and ``wr_ready`` falls once its
-       FIFO is full. ADIP_STATUS and the lock bit clear.
+     - Wobble samples are ignored and the NCO holds its reset phase, so the
+       write path takes no channel bits. ADIP_STATUS, ADIP_DATA and PLL lock
+       are cleared. The path leaves reset one core cycle after the bit is
+       cleared, and lock and ADIP sync are found again from the samples.
+
+A read-path reset is released about two ``rc_clk`` periods and two or three
+core cycles after ``read_reset`` is cleared, once the ``rc_clk`` side is out of
+reset and that has been synchronized. With ``rc_clk`` stopped it is not
+released, and STATUS bit 0 stays 1. Soft resets never touch SPI, the writable
+registers or MBIST.
 
 Requests that meet
 ------------------
@@ -802,39 +881,49 @@ Where two requests can meet on one address or resource, the outcome is this.
    * - Requests
      - Outcome
    * - SPI write to CONTROL during traffic
-     - takes effect in one core cycle, at most (placeholder) core cycles
-       after the 24th edge. Soft resets follow the sequences above.
+     - takes effect 3 to 4 core cycles after the 24th edge. Soft resets then
+       follow their own sequences, and ``speed_8x``, ``write_enable`` and
+       ``probe`` act from the next core cycle.
    * - SPI read of a register while the hardware changes it
-     - the read returns the value of one core cycle between the 8th edge and
-       (placeholder) core cycles after it, all 16 bits from that cycle
+     - returns the value of one core cycle, 3 to 4 core cycles after the 8th
+       edge, all 16 bits from that cycle
    * - W1C write to STATUS in the cycle a sticky bit is set
-     - (placeholder)
-   * - Two-register values (NCO_FREQ, ADIP_DATA)
-     - (placeholder)
+     - the bit stays set
+   * - NCO_FREQ written as two registers
+     - each half takes effect on its own, so between the two frames the NCO
+       runs at the mixed value. Firmware writes NCO_FREQ with the write path
+       idle, or accepts one frame time of the mixed rate.
+   * - ADIP_DATA read as two registers
+     - each read is coherent on its own, and a new word can arrive between
+       them. Words are about 0.7 ms apart at 8x. Firmware reads the word
+       count before and after and reads again when it changed.
    * - Write to STRATEGY_nT while writing
-     - (placeholder)
+     - marks already in the pipeline (up to 28 channel bits ahead) may mix
+       old and new entries. Firmware changes the table with write_enable at
+       0.
    * - Fill write against PI correction in the filling buffer
-     - fill has priority. PI reads and writes a row only after the row's
-       last fill write, so they never meet on one word, and a PI access that
-       loses a macro waits a cycle.
+     - fill has priority and is never refused. PI reads and writes a row only
+       after the row's last fill write, so they never meet on one word, and a
+       refused PI access is retried in the next cycle.
    * - PO write-back against the sweep in the decoding buffer
-     - the sweep is never refused. PO writes are byte-masked and touch only
-       the bytes of their own column group, so the order against sweep reads
-       of other groups is free.
+     - the sweep is never refused. PO corrections are byte-masked
+       read-modify-writes of their own column's byte, so the order against
+       sweep reads of the next column group is free. A PO read waits while
+       a write to the same word is still in flight.
    * - PO write-back against drain
-     - sequential by roles. Drain starts only after the last PO write has
-       been granted.
-   * - Fill against drain
-     - different buffers, so the order is free.
+     - sequential by roles. A drain starts only after the decode has ended,
+       with its last write done.
+   * - Fill against decode or drain
+     - different buffers, so the order is free
    * - MBIST start against traffic
-     - started only with the read path in reset and MBIST idle, otherwise
-       the write is ignored. (placeholder: releasing the read path during
-       MBIST)
+     - a start is accepted only with the read path in reset and MBIST not
+       running, otherwise the write is dropped. (placeholder: release of the
+       read path during MBIST)
    * - Two soft resets at once
      - each path follows its own sequence, and the order is free
    * - ``rst_n`` during a soft reset
-     - ``rst_n`` wins and clears the CONTROL bits
-   * - A block starts while no buffer has drained
-     - the whole block is dropped, overrun is set, DROPPED_BLOCKS and the
-       sequence number advance. The next ``rc_sync`` after a buffer has
-       drained starts a fill.
+     - ``rst_n`` wins and clears CONTROL
+   * - A block starts while no buffer is free
+     - the whole block is dropped. Overrun is set, DROPPED_BLOCKS and the
+       sequence number advance, and the next ``rc_sync`` that finds a free
+       buffer starts a fill.

@@ -14,7 +14,7 @@ module bolus_tb;
   localparam logic [6:0] REG_PO_FAILED      = 7'h08;
   localparam logic [6:0] REG_PI_ERASURES    = 7'h09;
   localparam logic [6:0] REG_DROPPED_BLOCKS = 7'h0A;
-  localparam logic [6:0] REG_PO_SWEEP       = 7'h0B;   // requested, see the verification notes
+  localparam logic [6:0] REG_PO_SWEEP       = 7'h0B;
   localparam logic [6:0] REG_NCO_FREQ_HI    = 7'h0C;
   localparam logic [6:0] REG_NCO_FREQ_LO    = 7'h0D;
   localparam logic [6:0] REG_LOOP_GAIN      = 7'h0E;
@@ -97,52 +97,70 @@ module bolus_tb;
   logic              test_mode = 1'b0;
   logic              scan_en = 1'b0;
   logic [3:0]        scan_in = 4'h0;
-  logic [3:0]        scan_out;
+  wire  [3:0]        scan_out;
   logic [9:0]        wb_data = 10'h000;
-  logic              clkout_adc;
+  wire               clkout_adc;
   logic              rc_clk = 1'b0;
   logic [7:0]        rc_data = 8'h00;
   logic              rc_valid = 1'b0;
   logic              rc_sync = 1'b0;
-  logic [15:0]       ld_code;
-  logic              clkout_ld;
-  logic [7:0]        so_data;
-  logic              so_valid;
+  wire  [15:0]       ld_code;
+  wire               clkout_ld;
+  wire  [7:0]        so_data;
+  wire               so_valid;
   logic              so_ready = 1'b0;
   logic [7:0]        wr_data = 8'h00;
   logic              wr_valid = 1'b0;
-  logic              wr_ready;
-  logic              clkout_host;
+  wire               wr_ready;
+  wire               clkout_host;
   logic              spi_sck = 1'b0;
   logic              spi_csn = 1'b1;
   logic              spi_mosi = 1'b0;
-  logic              spi_miso;
+  wire               spi_miso;
+
+  // Inputs reach the chip through nets, so that the bench also fits inout pad ports.
+  wire        clk_core_pin = clk_core;
+  wire        rst_n_pin = rst_n;
+  wire        test_mode_pin = test_mode;
+  wire        scan_en_pin = scan_en;
+  wire [3:0]  scan_in_pin = scan_in;
+  wire [9:0]  wb_data_pin = wb_data;
+  wire        rc_clk_pin = rc_clk;
+  wire [7:0]  rc_data_pin = rc_data;
+  wire        rc_valid_pin = rc_valid;
+  wire        rc_sync_pin = rc_sync;
+  wire        so_ready_pin = so_ready;
+  wire [7:0]  wr_data_pin = wr_data;
+  wire        wr_valid_pin = wr_valid;
+  wire        spi_sck_pin = spi_sck;
+  wire        spi_csn_pin = spi_csn;
+  wire        spi_mosi_pin = spi_mosi;
 
   bolus_chip dut (
-    .wb_data     (wb_data),
+    .wb_data     (wb_data_pin),
     .clkout_adc  (clkout_adc),
-    .rc_clk      (rc_clk),
-    .rc_data     (rc_data),
-    .rc_valid    (rc_valid),
-    .rc_sync     (rc_sync),
+    .rc_clk      (rc_clk_pin),
+    .rc_data     (rc_data_pin),
+    .rc_valid    (rc_valid_pin),
+    .rc_sync     (rc_sync_pin),
     .ld_code     (ld_code),
     .clkout_ld   (clkout_ld),
     .so_data     (so_data),
     .so_valid    (so_valid),
-    .so_ready    (so_ready),
-    .wr_data     (wr_data),
-    .wr_valid    (wr_valid),
+    .so_ready    (so_ready_pin),
+    .wr_data     (wr_data_pin),
+    .wr_valid    (wr_valid_pin),
     .wr_ready    (wr_ready),
     .clkout_host (clkout_host),
-    .spi_sck     (spi_sck),
-    .spi_csn     (spi_csn),
-    .spi_mosi    (spi_mosi),
+    .spi_sck     (spi_sck_pin),
+    .spi_csn     (spi_csn_pin),
+    .spi_mosi    (spi_mosi_pin),
     .spi_miso    (spi_miso),
-    .clk_core    (clk_core),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in),
+    .clk_core    (clk_core_pin),
+    .rst_n       (rst_n_pin),
+    .test_mode   (test_mode_pin),
+    .scan_en     (scan_en_pin),
+    .scan_in     (scan_in_pin),
     .scan_out    (scan_out)
   );
 

@@ -1,0 +1,61 @@
+# Bolus-ODC
+
+Bolus-ODC is the wobble, write-strategy and ECC controller chip of an archival DVD+R/+RW drive. It locks a digital PLL to the disc's wobble, decodes ADIP addresses, turns host channel words into laser multi-pulse codes timed against the wobble, and corrects read data with the DVD product code (PI RS(182,172) on rows, PO RS(208,192) on columns with PI failures as erasures) before descrambling, checking the EDC and streaming whole sectors to the host. It is built flat in IHP SG13G2 at 106 MHz, with ten 1024x64 SRAMs as two ping-pong ECC buffers and a 92-pad ring.
+
+The design is **not signed off**. The RTL, testbench, constraints and the flow through global placement stand; clock tree, routing, GDS and the full sign-off run are still to come (see Status).
+
+![placed floorplan](runs/layout.png)
+
+## Targets and measured results
+
+Figures come from the runs named in the last column, at commit given in runs/README.rst.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| clk_core at slow_1p08V_125C | 9.434 ns, WNS >= 0 | see runs/README.rst | placement |
+| PO sweep, worst-case correctable block | <= 4,784 cycles | 5,320 cycles (missed) | bench run workload |
+| block latency, last byte in to last user byte out | <= 200,000 cycles | 136,610 cycles | bench run workload |
+| wobble sample register to laser-code register | <= 8 cycles | 6 cycles (unit bench); top bench run latency | bench run latency |
+| starting utilization | 52% | see runs/README.rst | floorplan |
+| static IR drop at 1.25 times peak power | 2% per rail (1.6% at the workload) | not run | full sign-off |
+| supply current density at that power | < 70% of the LEF DC limit | not run | own script, not written yet |
+| scan chains | 4, balanced within one flop | see runs/README.rst | placement |
+
+## Tools
+
+The project needs the installed tools and nothing it fetches: Yosys (with read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, the IHP SG13G2 PDK under `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off. `scripts/install.sh` checks for them.
+
+## Use
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs `signoff run signoff/bolus_chip.toml --only lock,design,bench,mutants`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan and scan target check, which is also run once on a bad input that it must reject.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make early`. Make `build/` a link to a cache folder before a long run.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; `bolus_chip` is the chip with its pads, `bolus_core` the logic inside |
+| tb/ | the self-checking top testbench (ten runs) |
+| model/ | the Python reference model, and the generator of tests/cases/ and of rtl/bolus_gf_pkg.sv |
+| tests/ | test inputs written by the project (cases/) and unit testbenches of single units (unit/) |
+| constraints/ | the SDC, one file with a mode variable (func, shift, mbist) |
+| flow/ | Yosys and OpenROAD scripts, one per stage |
+| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| doc/ | the specification (plan.rst), interfaces and registers (interface.rst), the review table, integration notes |
+| runs/ | the run table, run records and the layout picture |
+
+## Status
+
+Closed: the full-size RTL of every unit, the reference model and top testbench, the constraints by mode, and the flow through global placement with scan stitching.
+
+Open, each with a row in signoff/pending:
+- The PO sweep takes 5,320 cycles on the worst-case block, against 4,784.
+- The mutant score is below the bar.
+- The synthesized design is far above the planned 32,000 cells, mostly in the PO decoder.
+- Clock tree, routing, fill, seal ring, GDS, and every check that needs them.
+- At 8x the fixed ld_code slots cannot place mark edges finer than one slot (see doc/design_review.rst); this is a known limitation of the pin format that is still open.
