@@ -1,20 +1,27 @@
 source /opt/signoff/sdc.tcl
 
 # MODE
-# func, shift or mbist, from SIGNOFF_MODE or a Tcl variable of the reading session
+# func, shift or mbist, from SIGNOFF_MODE or the Tcl variable sdc_mode of the reading session
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  set mode $::env(SIGNOFF_MODE)
-} elseif {![info exists mode]} {
-  set mode func
+  set sdc_mode $::env(SIGNOFF_MODE)
+} elseif {![info exists sdc_mode]} {
+  set sdc_mode func
 }
-if {$mode ni {func shift mbist}} {
-  error "unknown mode $mode"
+if {$sdc_mode ni {func shift mbist}} {
+  error "unknown mode $sdc_mode"
 }
 
-set core_period [expr {$mode eq "shift" ? 50.0 : 9.434}]
+set core_period [expr {$sdc_mode eq "shift" ? 50.0 : 9.434}]
 set interface_period [expr {4 * $core_period}]
 set rc_period 71.43
 set spi_period 50.0
+
+# PORTS
+set data_inputs [get_ports {wb_data[*] rc_clk rc_data[*] rc_valid rc_sync so_ready wr_data[*] wr_valid
+  spi_sck spi_csn spi_mosi rst_n test_mode scan_en scan_in[*]}]
+set input_ports [concat $data_inputs [get_ports clk_core]]
+set output_ports [get_ports {clkout_adc ld_code[*] clkout_ld so_data[*] so_valid wr_ready clkout_host
+  spi_miso scan_out[*]}]
 
 # INTERFACE REGISTERS
 # The 26.5 MHz interfaces are registered right at their pads, so the registers are found
@@ -72,7 +79,7 @@ create_clock -name clk_core -period $core_period [get_ports clk_core]
 # FORWARDED AND ASYNCHRONOUS CLOCKS
 # In shift the test clock multiplexers put every flop on clk_core, and the forwarded clock
 # pins are plain outputs.
-if {$mode ne "shift"} {
+if {$sdc_mode ne "shift"} {
   create_generated_clock -name clkout_adc -source [get_ports clk_core] -divide_by 4 [get_ports clkout_adc]
   create_generated_clock -name clkout_ld -source [get_ports clk_core] -divide_by 4 [get_ports clkout_ld]
   create_generated_clock -name clkout_host -source [get_ports clk_core] -divide_by 4 [get_ports clkout_host]
@@ -93,7 +100,7 @@ set_timing_derate -late -net_delay 1.05
 # Functional and MBIST modes hold the test pins low. The select registers of the SRAM
 # wrappers choose between the functional and the BIST port of every macro, so func holds them
 # at 0 and mbist at 1, which times only the BIST port at speed.
-switch $mode {
+switch $sdc_mode {
   func {
     set_case_analysis 0 [get_ports test_mode]            ;# functional clocks and resets
     set_case_analysis 0 [get_ports scan_en]              ;# flops take D
@@ -114,26 +121,27 @@ switch $mode {
 # TEST CLOCK MULTIPLEXERS
 # OpenSTA passes clk_core through a test clock multiplexer even while test_mode deselects it,
 # so that input is disabled by hand in the functional and MBIST modes.
-if {$mode ne "shift"} {
+if {$sdc_mode ne "shift"} {
   foreach cell [test_clock_muxes] {
     set_disable_timing -from A1 -to X $cell              ;# test clock input, deselected
   }
 }
 
 # BOARD
-# A buffer of drive 4 drives every input, clocks included, and every output sees 5 pF.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 5.0 [all_outputs]
+# A buffer of drive 8 drives every input, clocks included, and every output sees 10 pF. That
+# is above the output pads' own max_capacitance (2.1 pF at 16 mA, 2.6 pF at 30 mA) but inside
+# their delay tables, which reach 15 pF.
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X $input_ports
+set_load 10.0 $output_ports
 
-if {$mode eq "shift"} {
+if {$sdc_mode eq "shift"} {
   # SHIFT PORTS
   # The tester drives and strobes every pin against clk_core at 40% of the shift period.
   set outside [at_mean_arrival clk_core]
-  set inputs [get_ports -filter "direction == input && name != clk_core" *]
-  set_input_delay {*}$outside -max [expr {0.4 * $core_period}] $inputs
-  set_input_delay {*}$outside -min 0.0 $inputs
-  set_output_delay {*}$outside -max [expr {0.4 * $core_period}] [all_outputs]
-  set_output_delay {*}$outside -min 0.0 [all_outputs]
+  set_input_delay {*}$outside -max [expr {0.4 * $core_period}] $data_inputs
+  set_input_delay {*}$outside -min 0.0 $data_inputs
+  set_output_delay {*}$outside -max [expr {0.4 * $core_period}] $output_ports
+  set_output_delay {*}$outside -min 0.0 $output_ports
   return
 }
 

@@ -882,8 +882,9 @@ Where two requests can meet on one address or resource, the outcome is this.
      - Outcome
    * - SPI write to CONTROL during traffic
      - takes effect 3 to 4 core cycles after the 24th edge. Soft resets then
-       follow their own sequences, and ``speed_8x``, ``write_enable`` and
-       ``probe`` act from the next core cycle.
+       follow their own sequences. ``speed_8x``, ``write_enable`` and
+       ``probe`` act from the next core cycle, and ``ld_code`` shows them at
+       its next launch phase.
    * - SPI read of a register while the hardware changes it
      - returns the value of one core cycle, 3 to 4 core cycles after the 8th
        edge, all 16 bits from that cycle

@@ -82,9 +82,12 @@ controller.
      - spine and channels
 
 The GF(256) and GF(16) arithmetic is in ``bolus_gf_pkg``. ``PO_LANES`` is a
-parameter of ``bolus_core`` (planned 8, accepted 4 to 12). It sets the number
-of PO syndrome lanes and Chien evaluators. After the first synthesis it is set
-to the count that comes nearest 32,000 cells.
+parameter of ``bolus_core`` (accepted 4 to 12) that sets the number of PO
+syndrome lanes and Chien evaluators. We set it to 8. The sweep limit of 4,784
+cycles needs at least 8 lanes, and above 8 the key equation can't keep up
+with the shorter groups, so the worst-case block stalls the sweep (4,939
+cycles at 12 lanes in the PO unit testbench). Eight is therefore the only
+count that meets the limit, whatever the cell count.
 
 Clocking
 --------
@@ -263,16 +266,20 @@ for each reset alone are these.
   ``rc_clk`` that is slow (1x) or stopped can't let stale bytes in. With
   ``rc_clk`` stopped the read path stays in reset, and STATUS shows it.
   Bytes on the read channel are dropped while either side is in reset.
-  ``so_valid`` goes low at its next launch phase, so a sector in flight is
-  cut short, and the stream resumes with the first sector of the next
-  complete block after release. The write and wobble paths go on
-  undisturbed.
+  ``so_valid`` goes low at the first launch phase after the reset asserts,
+  so a sector in flight is cut short. A byte launched before the reset stays
+  on the pins until then and can still transfer at the ``clkout_host`` edge
+  in between. That is the one transfer this port makes while its logic is in
+  reset, and the byte is a correct byte of the stream. The stream resumes
+  with sector 0 of the next block that starts after release. The write and
+  wobble paths go on undisturbed.
 - The write-path reset is sequenced so that no host transfer is lost
   half-way. When ``write_reset`` rises, ``wr_ready`` goes low at its next
   launch phase. The reset asserts only after the following ``clkout_host``
   rising edge has passed with ``wr_ready`` low. Words accepted before that
   edge are discarded with the channel FIFO. ``ld_code`` goes to 0 (erase
-  level) at its next launch phase. The read and wobble paths go on
+  level) at its next launch phase, unless the probe is on. The read and
+  wobble paths go on
   undisturbed.
 - The wobble-path reset stops the NCO at its reset phase and clears the PLL
   and ADIP state. Wobble samples are ignored. The write path sees no
@@ -280,9 +287,10 @@ for each reset alone are these.
   ``wr_ready`` falls once its FIFO is full. The read path goes on undisturbed.
 
 Soft resets never touch the SPI shifter, the register map or the MBIST
-controller. Each soft-reset bit is released by writing it 0, and each path
-leaves reset on the cycle after the bit clears (the read path after its
-``rc_clk`` side has been released too). In ``test_mode`` every asynchronous
+controller. Each soft-reset bit is released by writing it 0. The write and
+wobble paths leave reset on the next core cycle. The read path leaves reset
+once the ``rc_clk`` side has been released by two ``rc_clk`` edges and that
+has been synchronized into ``clk_core``. In ``test_mode`` every asynchronous
 reset comes straight from ``rst_n`` through a bypass multiplexer after each
 synchronizer, and the soft resets and ``spi_csn`` are blocked. ``rst_n`` is
 held high in ``shift``, so a chain bit passing a synchronizer can't reset
@@ -359,8 +367,10 @@ A read granted in cycle t is usable in cycle t+3.
 
 The buffers swap roles per block. One fills (bytes from the FIFO and PI
 write-back) while the other decodes (PO sweep and write-back) and then drains
-to the sector stream. Decode and drain of one buffer are sequential. A block
-fills only a buffer whose drain has ended. When a block starts (``rc_sync``)
+to the sector stream. Decode and drain are sequential, and a decode starts
+only when no buffer is decoding or draining, so a full buffer waits for the
+other buffer's drain to end. A block fills only a buffer whose drain has
+ended. When a block starts (``rc_sync``)
 and no buffer has fully drained, the whole incoming block is dropped, the
 sticky overrun flag is set and the dropped-block count is incremented. The
 block sequence number advances for every block, delivered or dropped, so the
@@ -405,7 +415,16 @@ at 4 lanes, 6,448 at 6 and 3,328 at 12. The key equation and correction of
 column group k must finish within the 208 cycles of group k+1's sweep in the
 worst-case correctable block (every column with 16 erasures), so the decode
 ends about one group after the last sweep read. The erasure locator is common
-to all columns and is built once per block before the sweep.
+to all columns and is built once per block, in about 245 cycles while the
+sweep starts. Blocks with errors outside the flagged rows need a Chien search
+per column and stall the sweep, and the PO unit testbench measured at most
+10,854 decode cycles for them.
+
+The PO unit testbench measured the worst-case correctable block at 4,784
+sweep cycles and 4,959 cycles from decode start to decode end, and the PI
+unit testbench at most 73 cycles from the last byte to the end of the last
+row's correction. With the drain that gives a block latency of about 136,100
+cycles against the limit of 200,000. The top-level workload run measures it.
 
 A buffer is busy for decode and drain, about 136,000 cycles, against a block
 time of about 313,000. The host can therefore hold ``so_ready`` low for about
@@ -593,6 +612,13 @@ plan figures below are the estimate until then.
 The clock tree and timing repair will add 15 to 20% to the cell area, which
 the 48% of the core left free absorbs.
 
+The unit syntheses so far come to about 52,000 cells and 7,700 flops before
+the buffer control and MBIST, against the estimate of 34,000 cells, and the
+PO decoder alone has 31,000 cells. The units whose area was reported take
+0.79 mm2. A cell area of 1.0 mm2 would give a core of 2.65 mm and a die of
+3.35 mm at 52%, so we expect the outline at freeze to be larger than the plan
+figure.
+
 The macros fill most of the core and block Metal1 to Metal4. Signals route on
 Metal1 to Metal5, and Metal5 runs east-west, so a signal can cross the macro
 field east-west on Metal5 but never north-south.
@@ -663,12 +689,12 @@ Scan
 ----
 
 Every flop is a scan flop. The flow stitches four chains by placement and
-balances them to within one flop, as the reference "Chip DFT simulation: scan chains and ATPG test in detail"
-recommends in its section "Scan chain structure and principle", under the
+balances them to within one flop, as the reference "Chip DFT simulation:
+scan chains and ATPG test in detail" recommends in its section "Scan chain structure and principle", under the
 scan chain connection rules. That section allows chains to differ by up to
-10%, and we hold them closer. With about 7,000 flops a chain holds about 1,750,
-inside the 1,000 to 2,000 flops that the same rules suggest, and one load
-takes 88 us at 20 MHz. The reference is published in Chinese, as
+10%, and we hold them closer. With about 8,000 flops a chain holds about
+2,000, at the top of the 1,000 to 2,000 flops that the same rules suggest,
+and one load takes 100 us at 20 MHz. The reference is published in Chinese, as
 "芯片DFT仿真技术:扫描链与ATPG测试详解", section "扫描链结构与原理".
 
 - ``scan_in[3:0]`` and ``scan_out[3:0]`` are on the south. ``scan_out`` is

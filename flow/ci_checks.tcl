@@ -5,20 +5,23 @@ set failures {}
 
 # CONSTRAINTS
 # One mode a session. A warning while the SDC is read means that a name matched nothing.
-set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
-with_output_to_variable messages {
-  read_constraints $mode
+set check_mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+# The body runs in a scope of its own, so the mode is passed in, and an error inside it shows
+# only as missing clocks.
+with_output_to_variable messages [list read_constraints $check_mode]
+if {![llength [all_clocks]]} {
+  lappend failures "$check_mode: the SDC defined no clock\n$messages"
 }
 foreach line [split $messages "\n"] {
   if {[string match {*WARNING*} $line] || [string match {*ERROR*} $line]} {
-    lappend failures "$mode: $line"
+    lappend failures "$check_mode: $line"
   }
 }
 with_output_to_variable setup {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -no_input_delay -no_output_delay -loops -generated_clocks
 }
 if {[string trim $setup] ne ""} {
-  lappend failures "$mode: check_setup\n$setup"
+  lappend failures "$check_mode: check_setup\n$setup"
 }
 
 # MACROS
@@ -72,4 +75,4 @@ foreach failure $failures {
 if {[llength $failures]} {
   error "[llength $failures] flow checks failed"
 }
-puts "CI CHECKS PASS $mode"
+puts "CI CHECKS PASS $check_mode"

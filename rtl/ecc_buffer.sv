@@ -139,6 +139,9 @@ module ecc_buffer
   logic [15:0]  sequence_counter;
   logic [15:0]  block_number [2];
   logic [207:0] erasure_flags [2];
+  logic         flag_pending;
+  logic         flag_pending_buffer;
+  logic [7:0]   flag_pending_row;
 
   // REQUEST DECODE
   logic [2:0] fill_write_macro;
@@ -223,7 +226,7 @@ module ecc_buffer
 
   assign unit_enable = fill_write_req || pi_read_req || pi_write_req
                     || sweep_req || po_write_req || po_read_req || drain_read_req
-                    || fill_start || fill_done || decode_done || drain_done || flag_set
+                    || fill_start || fill_done || decode_done || drain_done || flag_set || flag_pending
                     || block_dropped || overrun_clear
                     || decode_ready || decode_start || drain_start
                     || pipeline_busy;
@@ -343,14 +346,29 @@ module ecc_buffer
   end
 
   // ERASURE FLAGS
+  // A flag request is registered first, because the row decode fans out to all 416 flags.
+  // It keeps its target buffer, so a flag that arrives with fill_done still lands in the
+  // block it belongs to.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag_pending <= 1'b0;
+      flag_pending_buffer <= 1'b0;
+      flag_pending_row <= '0;
+    end else begin
+      flag_pending <= flag_set && pi_active && (flag_row < 8'(ROWS));
+      flag_pending_buffer <= pi_select;
+      flag_pending_row <= flag_row;
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : gen_flags
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         erasure_flags[b] <= '0;
       end else if (fill_accept && (new_buffer == 1'(b))) begin
         erasure_flags[b] <= '0;
-      end else if (flag_set && pi_active && (pi_select == 1'(b)) && (flag_row < 8'(ROWS))) begin
-        erasure_flags[b][flag_row] <= 1'b1;
+      end else if (flag_pending && (flag_pending_buffer == 1'(b))) begin
+        erasure_flags[b][flag_pending_row] <= 1'b1;
       end
     end
   end

@@ -21,20 +21,6 @@ step() {
     fi
 }
 
-expect_failure() {
-    local name="$1"
-    shift
-    echo "=== $name (must fail)"
-    if "$@"; then
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "--- $name: FAIL (the bad input passed)"
-    else
-        passed=$((passed + 1))
-        echo "--- $name: pass (the bad input was caught)"
-    fi
-}
-
 signoff_step() {
     local out="$1"
     shift
@@ -44,11 +30,10 @@ signoff_step() {
 }
 
 mkdir -p build/ci
-step "signoff function" signoff_step build/ci/function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}"
-step "flow to placement" make place
-step "signoff early" signoff_step build/ci/early --early build/bolus_chip/3_place.odb
-step "floorplan and scan targets" make check-floorplan
-expect_failure "floorplan check on a bad input" make check-floorplan-bad
+step "signoff function" signoff_step build/ci/function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" -j "${CI_CORES:-12}"
+step "flow to global placement" make ci-flow
+step "signoff early" signoff_step build/ci/early --early build/bolus_chip/3_2_scan_stitch.odb -j "${CI_CORES:-12}"
+step "floorplan check on a bad input" make test-check-floorplan
 
 echo "${failures[*]:+failed steps: ${failures[*]}}"
 echo "ci: $passed passed, $failed failed"

@@ -18,9 +18,9 @@ KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: all address_map buffer clean
+.PHONY: all address_map buffer clocking clean
 
-all: address_map buffer
+all: address_map clocking buffer
 
 $(BUILD_DIR)/map/Vaddress_map_tb: $(RTL_DIR)/bolus_buffer_pkg.sv address_map_tb.sv
 	mkdir -p $(BUILD_DIR)/map
@@ -29,6 +29,19 @@ $(BUILD_DIR)/map/Vaddress_map_tb: $(RTL_DIR)/bolus_buffer_pkg.sv address_map_tb.
 $(BUILD_DIR)/buffer/Vecc_buffer_tb: $(RTL) ecc_buffer_tb.sv
 	mkdir -p $(BUILD_DIR)/buffer
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module ecc_buffer_tb -Mdir $(BUILD_DIR)/buffer $(RTL) $(KIT_MODELS) ecc_buffer_tb.sv
+
+CLOCKING = $(RTL_DIR)/clock_phase.sv \
+           $(RTL_DIR)/reset_sync.sv \
+           $(RTL_DIR)/sync_2ff.sv \
+           $(RTL_DIR)/test_clock_mux.sv \
+           $(RTL_DIR)/clock_gate.sv
+
+$(BUILD_DIR)/clocking/Vclocking_tb: $(CLOCKING) clocking_tb.sv
+	mkdir -p $(BUILD_DIR)/clocking
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module clocking_tb -Mdir $(BUILD_DIR)/clocking $(CLOCKING) $(KIT_MODELS) clocking_tb.sv
+
+clocking: $(BUILD_DIR)/clocking/Vclocking_tb
+	$<
 
 address_map: $(BUILD_DIR)/map/Vaddress_map_tb
 	$<

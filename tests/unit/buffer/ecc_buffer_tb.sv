@@ -231,9 +231,8 @@ module ecc_buffer_tb;
       fill_write_req <= 1'b0;
     end
 
-    flag_set <= 1'b0;
-    if (flags_on && ($urandom % 64) == 0) begin
-      flag_set <= 1'b1;
+    if (flags_on) begin
+      flag_set <= ($urandom % 64) == 0;
       flag_row <= 8'($urandom % 210);
     end
 
@@ -567,6 +566,12 @@ module ecc_buffer_tb;
     signal = 1'b0;
   endtask
 
+  task automatic stop_flags();
+    flags_on = 0;
+    @(negedge clk);
+    flag_set <= 1'b0;
+  endtask
+
   task automatic expect_equal(string what, int actual, int expected);
     if (actual != expected) fail_check($sformatf("%s = %0d, expected %0d", what, actual, expected));
   endtask
@@ -673,10 +678,18 @@ module ecc_buffer_tb;
     $display("block 1: fill buffer 1 while buffer 0 finishes PI");
     start_fill(1);
     wait_cycles(300);
-    flags_on = 0;
+    stop_flags();
     pi_on = 0;
     wait_cycles(4);
-    pulse(fill_done);
+
+    // a flag that comes with fill_done belongs to the finishing block
+    @(negedge clk);
+    fill_done = 1'b1;
+    flag_set <= 1'b1;
+    flag_row <= 8'd100;
+    @(negedge clk);
+    fill_done = 1'b0;
+    flag_set <= 1'b0;
     expect_decode_start(0, 0);
     pi_buffer = 1;
     pi_on = 1;
@@ -690,7 +703,7 @@ module ecc_buffer_tb;
       wait_fill_end();
     join
     pi_on = 0;
-    flags_on = 0;
+    stop_flags();
     wait_cycles(4);
     pulse(fill_done);
     pulse(decode_done);
@@ -723,7 +736,7 @@ module ecc_buffer_tb;
       wait_fill_end();
     join
     pi_on = 0;
-    flags_on = 0;
+    stop_flags();
     pulse(overrun_clear);
     wait_cycles(1);
     expect_equal("overrun after clear", int'(overrun), 0);

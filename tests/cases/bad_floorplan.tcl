@@ -1,0 +1,27 @@
+source flow/settings.tcl
+read_lef $tech_lef
+foreach lef $lefs {
+  read_lef $lef
+}
+read_db $build_dir/3_2_scan_stitch.odb
+set block [ord::get_db_block]
+
+# MACRO TURNED
+# RAM 1 of buffer 0 in R0 faces its pins away from the channel it shares with RAM 2.
+foreach inst [$block getInsts] {
+  if {[string match *u_buf0_ram1* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# CHANNEL MOUTH OPEN
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+    break
+  }
+}
+
+write_db $build_dir/bad_floorplan.odb
