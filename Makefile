@@ -7,7 +7,7 @@ OPENROAD := openroad -exit -no_splash -threads 4
 RTL := $(sort $(wildcard rtl/*.sv)) $(wildcard design.json)
 FLOW := flow/settings.tcl flow/common.tcl constraints/bolus_chip.sdc
 
-.PHONY: ci all synth floorplan place ci-flow check-floorplan test-check-floorplan early cts route gds clean
+.PHONY: ci all synth floorplan place congestion ci-flow check-floorplan test-check-floorplan early cts route gds clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -49,6 +49,11 @@ $(BUILD)/3_place.odb: $(BUILD)/3_2_scan_stitch.odb flow/detail_place.tcl
 	@grep -E "^(RESULT|UTILIZATION)" $(BUILD)/3_3_detail_place.log
 
 place: $(BUILD)/3_place.odb
+	CHECK_LEGAL=1 CHECK_ODB=$(BUILD)/3_place.odb $(OPENROAD) -log $(BUILD)/check_placed_floorplan.log \
+	  scripts/check_floorplan.tcl > /dev/null || { grep FAIL $(BUILD)/check_placed_floorplan.log; exit 1; }
+
+congestion: $(BUILD)/3_place.odb flow/congestion.tcl
+	$(OPENROAD) -log $(BUILD)/3_4_congestion.log flow/congestion.tcl > /dev/null
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -66,8 +66,9 @@ first review and R2-1 to R2-5 from the second.
        cycles instead of 6,448 (6,656 instead of 3,328).
      - serious
      - Linear word interleave, macro (w mod 5) at address (w div 5).
-     - bench run workload (po_sweep_cycles = 208 x ceil(182/PO_LANES)).
-       Short runs at 6 and 12 lanes are not built yet.
+     - bench run workload (po_sweep_cycles = 208 x ceil(182/PO_LANES)),
+       which measures 5,320 against 4,784 in the chip, open. Short runs at 6
+       and 12 lanes are not built yet.
    * - DR-7
      - At 8x one ``clkout_ld`` period holds 7.9 channel bits and up to 14
        edges, which a ten-bit code can't carry.
@@ -107,7 +108,8 @@ first review and R2-1 to R2-5 from the second.
      - minor
      - Figures restated (2.54 mm core, 3.24 mm die), outline from the
        synthesized scan netlist.
-     - floorplan from the first synthesis (not run yet)
+     - floorplan from the first synthesis (core 2.755 mm, die 3.456 mm),
+       outline fixed at RTL freeze
    * - DR-12
      - The 40,000-cycle window holds the decode and the start of the drain,
        so its average dilutes the decode phase.

@@ -93,6 +93,11 @@ Test access
   about 1 ms later. It may be run in the field as well as on the tester.
 - There is no boundary scan or JTAG port.
 
+The signal ports of ``bolus_chip`` are declared inout in the RTL, like the
+pad cells' pad pins. Timing needs them as inputs and outputs, in the
+directions of the interface document, and until that is changed the flow's
+constraint checks fail on the chip.
+
 What is not signed off
 ----------------------
 
@@ -105,6 +110,8 @@ that, integration should know these points.
   power reports rests on the Liberty's typical figures.
 - The kit's fast SRAM Liberty is characterized at -55 C and stands in for the
   fast corner at -40 C.
+- The kit's SRAM Liberty gives A_DOUT a capacitance limit of effectively
+  zero, so those pins need a listed exception with that reason.
 - The 8x laser-code resolution case of the design review is open. At 8x a
   mark can be one slot (about 1 T) longer than written, about once every 77
   channel bits.

@@ -151,36 +151,39 @@ budget is the time the outside needs before the sampling edge.
      - in
      - 1
      - asynchronous
-     - none
+     - input 40% of ``clk_core``, release bounded to one core period
      - chip reset, active low
    * - ``test_mode``
      - in
      - 1
      - static
-     - case analysis
+     - input 40% of ``clk_core``, case analysis per mode
      - 1 in ``shift`` only
    * - ``scan_en``
      - in
      - 1
      - ``clk_core``
-     - input 40% of 50 ns in ``shift``
+     - input 40%
      - scan shift enable, also the clock gates' test enable
    * - ``scan_in``
      - in
      - 4
      - ``clk_core``
-     - input 40% of 50 ns in ``shift``
+     - input 40%
      - chain inputs
    * - ``scan_out``
      - out
      - 4
      - ``clk_core``
-     - output 40% of 50 ns in ``shift``
+     - output 40%
      - chain outputs, 0 outside ``shift``
 
-The SDC models the board with an input transition of 1 ns at every input pad
-and a load of 5 pF on every output pad, within the range of the pads' own
-tables.
+In ``shift`` every port is timed at 40% of the 50 ns shift period against
+``clk_core``. The SDC models the board with a ``sg13g2_buf_8`` driving every
+input and a load of 10 pF on every output pad, which is inside the range of
+the pads' delay tables but above their Liberty capacitance limit (2.1 pF for
+the 16 mA pad). The pad pins must therefore be listed as exceptions with that
+reason.
 
 Interface timing
 ----------------
@@ -432,8 +435,8 @@ result is set in EDC_FAIL before the host can take the sector's last byte.
 Register map
 ------------
 
-Registers are 16 bits wide. Unused bits read 0. Unused addresses (0x0B and
-0x1E to 0x7F) read 0, and writes to them and to read-only registers are
+Registers are 16 bits wide. Unused bits read 0. Unused addresses (0x1E to
+0x7F) read 0, and writes to them and to read-only registers are
 ignored. Every register is on ``clk_core``. The writable registers are reset
 by ``rst_n`` only. Status is held by the path that produces it and is cleared
 by that path's reset, as the summary lists.
@@ -501,6 +504,11 @@ by that path's reset, as the summary lists.
      - DROPPED_BLOCKS
      - RO
      - blocks dropped for overrun
+     - read path
+   * - 0x0B
+     - PO_SWEEP_CYCLES
+     - RO
+     - length of the last PO sweep
      - read path
    * - 0x0C, 0x0D
      - NCO_FREQ_HI, NCO_FREQ_LO
@@ -669,12 +677,18 @@ counter reaches 63 and clears when it reaches 0.
    * - DROPPED_BLOCKS (0x0A)
      - 15:0
      - blocks dropped for overrun, wraps
+   * - PO_SWEEP_CYCLES (0x0B)
+     - 15:0
+     - core cycles from the first sweep read to the last sweep read plus
+       one, of the last completed sweep, saturating at 0xFFFF. Updated at
+       the last sweep read of each decode.
 
 A decode starts only when no buffer is decoding or draining. PO_FAILED and
 PI_ERASURES therefore describe the block in BLOCK_SEQUENCE from the end of its
 decode until the next block's decode starts, which can be right after its
-drain ends. Firmware reads the four block registers while drain busy is 1, or
-soon after it falls.
+drain ends. BLOCK_SEQUENCE keeps the last drained block during the next
+decode. Firmware reads the block registers while drain busy is 1, since the
+next drain can start as soon as one ends.
 
 .. list-table:: Wobble registers
    :header-rows: 1
@@ -918,8 +932,9 @@ Where two requests can meet on one address or resource, the outcome is this.
      - different buffers, so the order is free
    * - MBIST start against traffic
      - a start is accepted only with the read path in reset and MBIST not
-       running, otherwise the write is dropped. (placeholder: release of the
-       read path during MBIST)
+       running, otherwise the write is dropped. If the read path is released
+       while MBIST runs, no buffer is offered for filling until MBIST ends,
+       so every block that starts meanwhile is dropped as an overrun.
    * - Two soft resets at once
      - each path follows its own sequence, and the order is free
    * - ``rst_n`` during a soft reset

@@ -175,7 +175,11 @@ The budgets follow from these phases.
   so the outside sees 9.43 ns of hold less the forwarded clock's delay.
 
 The capture and launch relations are multicycle paths that name the interface
-registers' own pins, never whole clocks. Each has a written reason in the SDC
+registers' own pins, never whole clocks. Capture is a setup multicycle of 3
+at the end with hold 2, so hold is checked at the forwarded edge itself.
+Launch is a setup multicycle of 3 at the start with hold 2. The SDC finds
+these registers from the ports, so each 26.5 MHz port must be registered
+directly at its pad, with no other register in its fan-in or fan-out. Each has a written reason in the SDC
 and a testbench assertion on its phase enable. An interface register takes
 its reset value only on its own phase enable, through a synchronous clear, so
 a soft reset never changes a pin between two forwarded-clock edges.
@@ -424,7 +428,10 @@ The PO unit testbench measured the worst-case correctable block at 4,784
 sweep cycles and 4,959 cycles from decode start to decode end, and the PI
 unit testbench at most 73 cycles from the last byte to the end of the last
 row's correction. With the drain that gives a block latency of about 136,100
-cycles against the limit of 200,000. The top-level workload run measures it.
+cycles against the limit of 200,000. In the chip, the top-level workload
+run measured 5,320 sweep cycles and a block latency of 136,611 cycles. The
+sweep misses its limit by 536 stall cycles, which the unit testbench did not
+show, and is open.
 
 A buffer is busy for decode and drain, about 136,000 cycles, against a block
 time of about 313,000. The host can therefore hold ``so_ready`` low for about
@@ -602,22 +609,23 @@ plan figures below are the estimate until then.
      - (2.64 + 0.72) mm2 at 52% is 6.46 mm2
    * - Die
      - 3.24 mm square
-     - core plus 350 um a side for the 180 um I/O row, the core ring, bond
-       pads and seal ring
-   * - Pad-limited side
-     - about 2.9 mm
-     - 31 pads of 80 um on the east plus two 180 um corners, so the die is
-       core-limited
+     - core plus 350 um a side: 70 um bond pad, 70 um seal-ring offset,
+       180 um I/O row and 30 um for the core ring
+   * - Pad-limited die
+     - 3.24 mm
+     - 31 pads of 80 um on the east, 120 um clearance and 320 um a side for
+       bond pad, seal ring and I/O row, so at the plan figure the core and
+       the pad ring set the same die
 
 The clock tree and timing repair will add 15 to 20% to the cell area, which
 the 48% of the core left free absorbs.
 
-The unit syntheses so far come to about 52,000 cells and 7,700 flops before
-the buffer control and MBIST, against the estimate of 34,000 cells, and the
-PO decoder alone has 31,000 cells. The units whose area was reported take
-0.79 mm2. A cell area of 1.0 mm2 would give a core of 2.65 mm and a die of
-3.35 mm at 52%, so we expect the outline at freeze to be larger than the plan
-figure.
+The first synthesis of the whole RTL has 77,833 logic cells and 9,404 flops,
+against the estimate of 34,000 cells, and the PO decoder alone has about
+31,000. With 1.31 mm2 of cells (flops counted as scan flops) and 2.64 mm2 of
+macros at 52% it gives a core of 2.755 mm and a die of 3.456 mm. The outline
+at freeze will therefore be larger than the plan figure, and is taken from
+the scan netlist then.
 
 The macros fill most of the core and block Metal1 to Metal4. Signals route on
 Metal1 to Metal5, and Metal5 runs east-west, so a signal can cross the macro
@@ -664,7 +672,9 @@ A core ring on TopMetal1 and TopMetal2 inside the pad ring is fed by the
 twelve core supply pads. Straps run TopMetal1 north-south and TopMetal2
 east-west over the logic, down to the Metal1 rails. Over the macros, Metal5
 straps cross the macros' Metal4 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and
-join TopMetal1. ``VDDARRAY!`` is tied to the core VDD.
+join TopMetal1. ``VDDARRAY!`` is tied to the core VDD. The straps over the
+logic are 4 um wide at a 60 um pitch, and the Metal5 straps over the macros
+2 um at 24 um.
 
 Peak power is an 8x read in which a worst-case correctable block decodes while
 the other buffer fills and the host drains. The sustained testbench run gives
@@ -692,9 +702,9 @@ Every flop is a scan flop. The flow stitches four chains by placement and
 balances them to within one flop, as the reference "Chip DFT simulation:
 scan chains and ATPG test in detail" recommends in its section "Scan chain structure and principle", under the
 scan chain connection rules. That section allows chains to differ by up to
-10%, and we hold them closer. With about 8,000 flops a chain holds about
-2,000, at the top of the 1,000 to 2,000 flops that the same rules suggest,
-and one load takes 100 us at 20 MHz. The reference is published in Chinese, as
+10%, and we hold them closer. The first synthesis has 9,404 flops, so a
+chain holds 2,351, somewhat above the 1,000 to 2,000 flops that the same
+rules suggest, and one load takes 118 us at 20 MHz. The reference is published in Chinese, as
 "芯片DFT仿真技术:扫描链与ATPG测试详解", section "扫描链结构与原理".
 
 - ``scan_in[3:0]`` and ``scan_out[3:0]`` are on the south. ``scan_out`` is
@@ -702,7 +712,8 @@ and one load takes 100 us at 20 MHz. The reference is published in Chinese, as
 - In ``shift`` the ``rc_clk`` and ``spi_sck`` flops shift on ``clk_core``
   through the test clock multiplexers, and the clock gates are open through
   their test enable.
-- No chain ends on a synchronizer's first stage.
+- No chain ends on a synchronizer's first stage. The chains are stitched
+  after global placement, and a check traces them from the scan pads.
 - The scan shift simulation runs every chain on the final netlist with a
   pattern that puts 0 and 1 through every synchronizer stage.
 

@@ -23,12 +23,4 @@ puts [format "RESULT wns %.3f tns %.3f hold %.3f" \
 report_checks -path_delay max -corner slow -group_path_count 3 -format full
 report_checks -path_delay min -corner fast -group_path_count 3
 
-# CONGESTION ESTIMATE
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-set_routing_layers -signal $min_route_layer-$max_route_layer
-global_route -allow_congestion -congestion_report_file $build_dir/congestion.rpt
-
 write_checkpoint 3_place

@@ -257,6 +257,23 @@ foreach inst [$block getInsts] {
     lappend failures "flop [$inst getName] is no scan flop"
   }
 }
+# Repair buffers may sit between a flop and the next one, so nets are followed through buffers.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[net_loads $output]
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
 set lengths {}
 set visited {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -265,7 +282,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set last ""
   while {$net ne "NULL"} {
     set next ""
-    foreach iterm [$net getITerms] {
+    set loads [net_loads $net]
+    foreach iterm $loads {
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         set next [$iterm getInst]
       }
@@ -278,7 +296,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   lappend lengths $length
   set scan_out [pad_iterm $block "scan_out\[$chain\]" c2p]
-  if {$last eq "" || $net eq "NULL" || [$scan_out getNet] ne $net} {
+  if {$last eq "" || $net eq "NULL" || $scan_out ni $loads} {
     lappend failures "chain $chain does not reach scan_out\[$chain\]"
   } elseif {[string match *first_stage* [$last getName]]} {
     lappend failures "chain $chain ends on [$last getName]"

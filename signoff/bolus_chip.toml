@@ -11,17 +11,14 @@ gds = "build/bolus_chip/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/bolus_chip.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/bolus_chip.sdc"]
-vars = { MODE = "shift" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/bolus_chip.sdc"]
-vars = { MODE = "mbist" }
 
 # PAD LIBRARIES
 [[corner]]
@@ -45,6 +42,34 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 name = "*"
 driver = "sg13g2_buf_8"
 load_ff = 10000
+
+# BUDGETS THE REQUIREMENTS LEAVE OPEN
+[[timing.port]]
+name = "so_ready"
+modes = ["func", "mbist"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "wr_ready"
+modes = ["func", "mbist"]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["func", "mbist"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
 
 # SCAN
 [[inserted]]

@@ -1,0 +1,34 @@
+Runs
+====
+
+Every run below starts from a clean ``build/`` with ``make place``. Slack is at the slow
+corner with the SDC's 5% derates, ideal clocks and placement parasitics. Hold is at the fast
+corner. Area is the placed standard-cell area with the ten SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `first_placement <first_placement.rst>`_
+     - detailed placement
+     - -13.02
+     - -25699
+     - +0.086
+     - not estimated
+     - not routed
+     - 3,994,263 (53%)
+   * - `timing_driven_placement <timing_driven_placement.rst>`_
+     - global placement, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a

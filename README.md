@@ -12,14 +12,14 @@ Figures come from the runs named in the last column, at commit given in runs/REA
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core at slow_1p08V_125C | 9.434 ns, WNS >= 0 | see runs/README.rst | placement |
+| clk_core at slow_1p08V_125C | 9.434 ns, WNS >= 0 | WNS -16.0 ns, TNS -20,109 ns after placement, before any repair (missed) | runs/first_placement.rst |
 | PO sweep, worst-case correctable block | <= 4,784 cycles | 5,320 cycles (missed) | bench run workload |
 | block latency, last byte in to last user byte out | <= 200,000 cycles | 136,610 cycles | bench run workload |
-| wobble sample register to laser-code register | <= 8 cycles | 6 cycles (unit bench); top bench run latency | bench run latency |
-| starting utilization | 52% | see runs/README.rst | floorplan |
+| wobble sample register to laser-code register | <= 8 cycles | 6 cycles | bench run latency |
+| starting utilization | 52% | 53% (cells and macros over the core) | runs/first_placement.rst |
 | static IR drop at 1.25 times peak power | 2% per rail (1.6% at the workload) | not run | full sign-off |
 | supply current density at that power | < 70% of the LEF DC limit | not run | own script, not written yet |
-| scan chains | 4, balanced within one flop | see runs/README.rst | placement |
+| scan chains | 4, balanced within one flop | 4 x 2,351 flops | runs/first_placement.rst |
 
 ## Tools
 
@@ -56,6 +56,8 @@ Closed: the full-size RTL of every unit, the reference model and top testbench, 
 Open, each with a row in signoff/pending:
 - The PO sweep takes 5,320 cycles on the worst-case block, against 4,784.
 - The mutant score is below the bar.
-- The synthesized design is far above the planned 32,000 cells, mostly in the PO decoder.
+- The synthesized design has 77,833 logic cells against the planned 32,000, mostly in the PO decoder (runs/sizing.rst).
+- Placed timing misses by 16 ns before any repair; the placement is wire-length driven because timing-driven placement aborts inside OpenSTA with our SDC (runs/timing_driven_placement.rst).
 - Clock tree, routing, fill, seal ring, GDS, and every check that needs them.
+- A read-path soft reset can let one sector-stream byte that was launched before it transfer at the next clkout_host edge; the write path sequences its reset to avoid this, the read path does not yet (found by reading the RTL, not by a test).
 - At 8x the fixed ld_code slots cannot place mark edges finer than one slot (see doc/design_review.rst); this is a known limitation of the pin format that is still open.
