@@ -4,7 +4,7 @@ Bolus-ODC is the wobble, write-strategy and ECC controller chip of an archival D
 
 The design is **not signed off**. The RTL, testbench, constraints and the flow through global placement stand; clock tree, routing, GDS and the full sign-off run are still to come (see Status).
 
-![placed floorplan](runs/layout.png)
+No layout picture is committed yet; runs/first_placement.rst records the placed floorplan in figures.
 
 ## Targets and measured results
 
