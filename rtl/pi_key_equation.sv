@@ -29,7 +29,7 @@ module pi_key_equation
   logic [7:0] delta;
   logic [3:0] step;
 
-  // SHARED LAMBDA MULTIPLIERS
+  // LAMBDA MULTIPLIERS
   // The discrepancy and evaluator steps multiply Lambda by the window, the update step by gamma.
   logic [5:0][7:0] locator_product;
   logic [7:0] dot_product;

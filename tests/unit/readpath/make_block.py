@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Test data for the read-path unit benches: ECC blocks, byte stream, expected buffer and drain output."""
 
 import argparse
 import os

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Read-path unit benches: test data, then both benches under Verilator.
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
