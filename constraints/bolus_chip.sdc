@@ -192,6 +192,9 @@ set_input_delay {*}$outside -max [expr {0.4 * $core_period}] $static_inputs
 set_input_delay {*}$outside -min 0.0 $static_inputs
 set_output_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+# The tester strobes scan_out only in shift, which has its own budget above. In these modes
+# the pins carry no data, so only their hold check is kept.
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # FORWARDED CLOCK PINS
 # Each forwarded clock leaves its register like data. Held to the core clock edge, its own
@@ -219,6 +222,11 @@ set_multicycle_path -hold -start 2 -from $launch_pins -to $launch_ports
 # its release is synchronized on chip, so it has no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# The SPI flops have no reset synchronizer. The interface holds spi_csn high for at least
+# 100 ns after rst_n rises and spi_sck then waits another 25 ns, so their release is bounded
+# to one SPI period instead of one core period.
+set_max_delay $spi_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core.u_spi_shifter.*/RESET_B}]
 
 # CLOCK DOMAIN CROSSINGS
 # Gray pointers, toggles and resets between clk_core and the read-channel and SPI clocks pass

@@ -151,7 +151,8 @@ budget is the time the outside needs before the sampling edge.
      - in
      - 1
      - asynchronous
-     - input 40% of ``clk_core``, release bounded to one core period
+     - input 40% of ``clk_core``, release bounded to one core period, and
+       to one SPI period at the SPI flops
      - chip reset, active low
    * - ``test_mode``
      - in
@@ -175,12 +176,15 @@ budget is the time the outside needs before the sampling edge.
      - out
      - 4
      - ``clk_core``
-     - output 40%
+     - output 40%, hold only outside ``shift``
      - chain outputs, each following the last flop of its chain in every
        mode
 
 In ``shift`` every port is timed at 40% of the 50 ns shift period against
-``clk_core``. The SDC models the board with a ``sg13g2_buf_8`` driving every
+``clk_core``. The tester strobes ``scan_out`` only in ``shift``, so in the
+other modes the pins carry no data and keep only their hold check. The SPI
+flops see ``rst_n`` release at least 125 ns before the first ``spi_sck`` edge
+(the SPI limits below), so their reset path is bounded to one SPI period. The SDC models the board with a ``sg13g2_buf_8`` driving every
 input and a load of 10 pF on every output pad, which is inside the range of
 the pads' delay tables but above their Liberty capacitance limit (2.1 pF for
 the 16 mA pad). The pad pins must therefore be listed as exceptions with that

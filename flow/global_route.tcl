@@ -23,7 +23,9 @@ foreach net [[ord::get_db_block] getNets] {
 global_route -allow_congestion -congestion_iterations $grt_iterations -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 
 # ANTENNAS
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin 30
+if {$antenna_iterations > 0} {
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin 30
+}
 check_antennas -report_file $build_dir/5_1_antenna.rpt
 
 # FILL CELLS

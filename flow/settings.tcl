@@ -51,7 +51,7 @@ set macro_gap 10.0                       ;# between abutting back edges, for the
 set channel_height 160.0                 ;# between facing pin edges, for the pins of two macros and the traffic past them
 set macro_halo 10.0
 set channel_mouth 40.0                   ;# soft blockage at each end of a channel
-set strip_shares {0.34 0.40 0.26}        ;# west strip, spine, east strip of the width left by the columns
+set strip_shares {0.26 0.48 0.26}        ;# west strip, spine, east strip of the width left by the columns
 set south_share 0.45                     ;# south band of the height left by the columns
 
 # ROUTING
@@ -80,6 +80,10 @@ set repair_passes 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 2
+# ANTENNA_ITERATIONS=0 leaves repair out, for a quick first route of a congested placement.
+if {[info exists ::env(ANTENNA_ITERATIONS)]} {
+  set antenna_iterations $::env(ANTENNA_ITERATIONS)
+}
 set grt_iterations 10
 set route_threads 8
 set route_iterations 40

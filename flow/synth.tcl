@@ -25,6 +25,12 @@ hierarchy -check -top $design
 # Pads and macros stay even where the logic behind them is still unread.
 setattr -set keep 1 t:sg13g2_IOPad* t:RM_IHPSG13_*
 
+# FORWARDED CLOCK REGISTERS
+# Synthesis would merge the three equal registers into one. Each forwarded clock keeps its own,
+# placed at its pad and balanced against that interface's registers.
+setattr -set keep 1 {c:$driver$u_core.u_clock_phase.clkout_*}
+select -assert-count 3 {c:$driver$u_core.u_clock_phase.clkout_*}
+
 # GENERIC SYNTHESIS
 synth -top $design -flatten -noabc
 chformal -remove
