@@ -922,6 +922,24 @@ survivors, and why no test reaches them:
   (rewritten on the first clock) and the SRAM wrapper's BIST guard (the MBIST
   controller never accesses a macro while its BIST enable changes).
 
+Sign-off's faults check plants four faults of our own in a copy of the
+project, and each must fail a check that passes without it. Three are RTL
+patches in ``tests/faults/`` that undo fixes from the design review:
+
+- a reset synchronizer on ``spi_sck`` in front of the SPI shifter (DR-2),
+  caught in the spi run at the first frame after ``rst_n``
+- ``ld_code`` cleared asynchronously by the write-path reset (DR-4), caught
+  by the launch-phase check in the resets run
+- an MBIST start accepted with the read path running (DR-10), caught in the
+  mbist run
+
+The fourth ties off the reset of the ``spi_miso`` flop in the synthesized
+netlist, and the four-state simulation then reports ``spi_miso`` unknown.
+Removing the SRAM wrapper's BIST enable guard (DR-10) is caught by nothing,
+because the kit's SRAM model does not check accesses next to an
+``A_BIST_EN`` change, so that part of DR-10 is untested. No fault is planted
+for the crossing or structure checks yet.
+
 Flow
 ----
 

@@ -50,9 +50,11 @@ proc write_checkpoint {name} {
 # repair. Electrical repair runs with both free, and timing repair with the SDC's own case
 # analysis, except that scan_en stays free so that the scan paths get hold repair. Its own setup
 # paths are not timed here, because it is static in func and mbist and shifts at 20 MHz.
+# Nets are split at 1 mm, because global routes around the macro rows came out far longer
+# than the placement estimate (a nand4_1 at 6.4 ns, a reset buffer at 2.9 ns).
 proc repair_electrical {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design
+  repair_design -max_wire_length 1000
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 

@@ -39,6 +39,7 @@ global_connect
 # net's slack in each rip-up pass, which took it from 5 to over 30 minutes.
 set ::clock_tree_built 1
 read_constraints func
+skip_forwarded_hold
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage

@@ -2,6 +2,15 @@ include = "signoff/bolus_chip.limits.toml"
 design = "design.json"
 patience = 6
 
+# POWER RUNS
+# The decode window is the one the grid is judged at. The same run's 40,000-cycle window
+# (-D power_to=window_end_ns) and the MBIST run (-D power_run=test=mbist -D power_from=0
+# -D power_to=...) are reported beside it.
+[vars]
+power_run = "test=workload"
+power_from = "decode_start_ns"
+power_to = "decode_end_ns"
+
 [files]
 synth = "build/bolus_chip/synth.v"
 odb = "build/bolus_chip/final.odb"
@@ -125,6 +134,31 @@ reason = "scan chains are stitched after global placement, and the RTL ties scan
 # POWER
 [power]
 mode = "func"
-workload = "test=workload"
-from_ns = "decode_start_ns"
-to_ns = "decode_end_ns"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
+
+# FAULTS
+[[fault]]
+name = "spi_reset_synchronizer"
+patch = "tests/faults/spi_reset_sync.patch"
+fails = "bench:run/test=spi"
+
+[[fault]]
+name = "ld_code_asynchronous_clear"
+patch = "tests/faults/ld_code_async_clear.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name = "mbist_start_in_traffic"
+patch = "tests/faults/mbist_start_in_traffic.patch"
+fails = "bench:run/test=mbist"
+
+# The synthesized netlist is edited in place, because a new synthesis for one lost reset
+# would take about four minutes.
+[[fault]]
+name = "spi_miso_without_reset"
+build = "python3 tests/faults/drop_flop_reset.py build/bolus_chip/synth.v u_spi_shifter.spi_miso"
+needs = ["build/bolus_chip/synth.v"]
+command = "make four-state"
+says = "FAIL spi_miso: X or Z"
