@@ -187,9 +187,14 @@ set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
 # Static in these modes, but constrained at 40% of the core clock so that no port goes
 # unchecked. The scan outputs carry the last flop of each chain.
 set outside [at_mean_arrival clk_core]
-set static_inputs [get_ports {rst_n test_mode scan_en scan_in[*]}]
+set static_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay {*}$outside -max [expr {0.4 * $core_period}] $static_inputs
 set_input_delay {*}$outside -min 0.0 $static_inputs
+
+# rst_n is asynchronous, so its delay counts from the clock pad and not from the tree's mean
+# arrival, which would take 4.4 ns of its one-period bound.
+set_input_delay -clock clk_core -max [expr {0.4 * $core_period}] [get_ports rst_n]
+set_input_delay -clock clk_core -min 0.0 [get_ports rst_n]
 set_output_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # The tester strobes scan_out only in shift, which has its own budget above. In these modes

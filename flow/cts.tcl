@@ -10,6 +10,100 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] -repair_clock_nets -apply_ndr none
+
+# SECTOR-STREAM PORT REGISTERS
+# The tree builder puts a full tree under each clock gate. The sector stream's gate sits in a
+# channel 1.3 mm from the east pads, and its port registers came out 1.3 ns after the
+# clkout_host register. They get copies of that gate beside them instead, each with the same
+# enables and clocked from the nearest leaf of the ungated tree, up to eight registers a copy.
+proc gate_of {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      error "clock net [$net getName] is not behind a clock gate"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc nearest_leaf {x y} {
+  set best ""
+  set best_distance 1e30
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_*_p2c_clk_core [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {[llength [$net getITerms]] > 8} continue
+    lassign [$inst getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of the clk_core tree has room for another sink"
+  }
+  return $best
+}
+
+proc copy_gate_for {name registers} {
+  set block [ord::get_db_block]
+  set gate [gate_of [[[lindex $registers 0] findITerm CLK] getNet]]
+  set sorted [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $registers]
+  set groups [expr {([llength $sorted] + 7) / 8}]
+  set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x 0
+    set y 0
+    foreach register $members {
+      if {[gate_of [[$register findITerm CLK] getNet]] ne $gate} {
+        error "[$register getName] is behind another clock gate"
+      }
+      lassign [$register getLocation] register_x register_y
+      set x [expr {$x + $register_x / [llength $members]}]
+      set y [expr {$y + $register_y / [llength $members]}]
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] ${name}_gate_$group]
+    set net [odb::dbNet_create $block ${name}_gclk_$group]
+    $net setSigType CLOCK
+    foreach pin {GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set leaf [nearest_leaf $x $y]
+    [$copy findITerm CLK] connect $leaf
+    [$copy findITerm GCLK] connect $net
+    foreach register $members {
+      [$register findITerm CLK] disconnect
+      [$register findITerm CLK] connect $net
+    }
+    $copy setLocation [expr {int($x)}] [expr {int($y)}]
+    $copy setPlacementStatus PLACED
+    puts "PORT REGISTERS [llength $members] on ${name}_gate_$group, a copy of [$gate getName], clocked by [$leaf getName]"
+  }
+}
+
+set port_registers {}
+foreach pin [get_fanin -to [get_ports {so_data[*] so_valid}] -startpoints_only -flat] {
+  if {[get_property $pin lib_pin_name] eq "CLK"} {
+    lappend port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  }
+}
+foreach pin [get_fanout -from [get_ports so_ready] -endpoints_only -flat] {
+  if {[get_property $pin lib_pin_name] eq "D"} {
+    lappend port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  }
+}
+copy_gate_for sector_stream_port [lsort -unique $port_registers]
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 

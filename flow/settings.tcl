@@ -79,7 +79,7 @@ set repair_passes 10
 # ROUTING
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_diode sg13g2_antennanp
-set antenna_iterations 2
+set antenna_iterations 1                 ;# a second round on the congested route had not ended after 50 minutes
 # ANTENNA_ITERATIONS=0 leaves repair out, for a quick first route of a congested placement.
 if {[info exists ::env(ANTENNA_ITERATIONS)]} {
   set antenna_iterations $::env(ANTENNA_ITERATIONS)
