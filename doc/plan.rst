@@ -922,7 +922,7 @@ survivors, and why no test reaches them:
   (rewritten on the first clock) and the SRAM wrapper's BIST guard (the MBIST
   controller never accesses a macro while its BIST enable changes).
 
-Sign-off's faults check plants four faults of our own in a copy of the
+Sign-off's faults check plants five faults of our own in a copy of the
 project, and each must fail a check that passes without it. Three are RTL
 patches in ``tests/faults/`` that undo fixes from the design review:
 
@@ -933,8 +933,12 @@ patches in ``tests/faults/`` that undo fixes from the design review:
 - an MBIST start accepted with the read path running (DR-10), caught in the
   mbist run
 
-The fourth ties off the reset of the ``spi_miso`` flop in the synthesized
-netlist, and the four-state simulation then reports ``spi_miso`` unknown.
+The fourth sticks bit 0 of every SRAM read at 1 in the SRAM wrapper, and
+MBIST then reports every macro failed in the mbist run (DR-9). This is a
+stuck bit in the RTL, not in the final netlist's SRAM model, which is the
+kit's own. The fifth ties off the reset of the ``spi_miso`` flop in the
+synthesized netlist, and the four-state simulation then reports
+``spi_miso`` unknown.
 Removing the SRAM wrapper's BIST enable guard (DR-10) is caught by nothing,
 because the kit's SRAM model does not check accesses next to an
 ``A_BIST_EN`` change, so that part of DR-10 is untested. No fault is planted

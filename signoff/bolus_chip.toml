@@ -154,6 +154,11 @@ name = "mbist_start_in_traffic"
 patch = "tests/faults/mbist_start_in_traffic.patch"
 fails = "bench:run/test=mbist"
 
+[[fault]]
+name = "sram_stuck_bit"
+patch = "tests/faults/sram_stuck_bit.patch"
+fails = "bench:run/test=mbist"
+
 # The synthesized netlist is edited in place, because a new synthesis for one lost reset
 # would take about four minutes.
 [[fault]]
