@@ -401,8 +401,12 @@ module bolus_tb;
   realtime so_first_ns = 0;
   realtime so_last_ns = 0;
 
+  // Outputs are judged only once rst_n has been asserted, since a netlist starts in a random state.
+  bit      reset_seen = 1'b0;
+  always @(negedge rst_n) reset_seen = 1'b1;
+
   always @(posedge clkout_host) begin
-    if (so_valid === 1'b1 && so_ready === 1'b1) begin
+    if (reset_seen && so_valid === 1'b1 && so_ready === 1'b1) begin
       if (so_blocked) fail("sector stream transfer while the read path is in reset");
       if (so_queue.size() == 0) begin
         fail($sformatf("unexpected sector stream byte %02h", so_data));
@@ -447,7 +451,7 @@ module bolus_tb;
   // A raised valid stays up with its word until the word transfers, also when wr_run falls.
   always @(posedge clkout_host) begin
     bit transfer;
-    transfer = wr_valid === 1'b1 && wr_ready === 1'b1;
+    transfer = reset_seen && wr_valid === 1'b1 && wr_ready === 1'b1;
     if (transfer) begin
       if (wr_blocked) fail("write word transfer while the write path is in reset");
       wr_index = (wr_index + 1) % STREAM_BYTES;
