@@ -216,11 +216,12 @@ set_multicycle_path -setup -end 3 -from $capture_ports -to $capture_pins
 set_multicycle_path -hold -end 2 -from $capture_ports -to $capture_pins
 
 # Output registers load on phase_enable[0], one core cycle after the forwarded clock rises, so
-# their data has three core cycles before the next rising edge. The hold check stays at the
-# edge where the forwarded clock rises.
+# their data has three core cycles before the next rising edge, and the hold check is against
+# the rising edge one core cycle before the launch. The testbench asserts in every run that
+# these outputs change only at that core edge.
 set launch_pins [register_pins [get_fanin -to $launch_ports -startpoints_only -flat] CLK]
 set_multicycle_path -setup -start 3 -from $launch_pins -to $launch_ports
-set_multicycle_path -hold -start 2 -from $launch_pins -to $launch_ports
+set_multicycle_path -hold -start 3 -from $launch_pins -to $launch_ports
 
 # RESET
 # rst_n is asynchronous. It is bounded to one core period on the way to every reset pin, and

@@ -1,8 +1,8 @@
 Global routes
 =============
 
-Two global routes with the flow's layer adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15 on
-Metal4 and Metal5) and ten extra rip-up passes. Both ran with the constraints not yet loaded,
+Three global routes with the flow's layer adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15 on
+Metal4 and Metal5) and ten extra rip-up passes. All ran with the constraints not yet loaded,
 because with them the router asks the timer for every net's slack in each pass, which had
 taken it past 30 minutes on the first netlist without an end.
 
@@ -12,18 +12,23 @@ taken it past 30 minutes on the first netlist without an end.
    * - figure
      - first netlist, 120 um channels
      - frozen RTL, 160 um channels
+     - frozen RTL, wider spine, routability placement
    * - overflow, Metal2 / Metal3 / Metal4 / Metal5
      - 772 / 1,368 / 955 / 1,251
      - 745 / 101 / 1,009 / 208
+     - 626 / 334 / 776 / 187
    * - total overflow
      - 4,346
      - 2,063
+     - 1,923
    * - wire length (um)
      - 10,565,827
      - 11,025,072
+     - 10,795,132
    * - router time
      - 5 min 34 s
      - 5 min 19 s
+     - 6 min
 
 On the first netlist the markers sat at the mouths of the channels between facing macro
 pairs, where every pin of two macros turns toward the spine. Widening the channels from 120 to
@@ -35,8 +40,14 @@ lower placement density over that part of the spine.
 .. image:: congestion.png
    :width: 400
 
-The map shows the frozen RTL's route: the die, the ten macros in blue and each congestion
-marker of the router's report in red.
+The third route is that of port_registers.rst: the spine widened from 494 to 593 um and the
+placer in routability mode. Its markers sit in one band across the spine at the height of the
+channel between the second and third macros of each column, where the buses of four macros
+leave their channels into the spine and the cross-column traffic of the bank multiplexers
+passes. The wider spine moved the overflow but took only 140 off it. The map shows this third
+route: the die, the ten macros in blue and each congestion marker of the router's report in
+red. The detailed router cleared the second route's overflow to 15 shorts (first_full_pass.rst),
+so the overflow slows routing but has not blocked it.
 
 Antennas
 --------
