@@ -136,8 +136,9 @@ set_load 10.0 $output_ports
 
 if {$sdc_mode eq "shift"} {
   # SHIFT PORTS
-  # The tester drives and strobes every pin against clk_core at 40% of the shift period.
-  set outside [at_mean_arrival clk_core]
+  # The tester drives and strobes every pin against clk_core at 40% of the shift period. Budgets
+  # at a pad count from the clock's edge at its own pin, as the tester sees it.
+  set outside [list -clock clk_core]
   set_input_delay {*}$outside -max [expr {0.4 * $core_period}] $data_inputs
   set_input_delay {*}$outside -min 0.0 $data_inputs
   set_output_delay {*}$outside -max [expr {0.4 * $core_period}] $output_ports
@@ -171,13 +172,14 @@ set_output_delay {*}$outside -max [expr {0.45 * $interface_period}] [get_ports {
 set_output_delay {*}$outside -min 0.0 [get_ports {ld_code[*]}]
 
 # READ CHANNEL
-set outside [at_mean_arrival rc_clk]
+# Budgets on the clock pads' own clocks count from the edge at the clock pin.
+set outside [list -clock rc_clk]
 set_input_delay {*}$outside -max [expr {0.4 * $rc_period}] [get_ports {rc_data[*] rc_valid rc_sync}]
 set_input_delay {*}$outside -min 0.0 [get_ports {rc_data[*] rc_valid rc_sync}]
 
 # SPI
 # spi_miso is launched on a rising edge and sampled by the host on the next one, at 40%.
-set outside [at_mean_arrival spi_sck]
+set outside [list -clock spi_sck]
 set_input_delay {*}$outside -max [expr {0.4 * $spi_period}] [get_ports {spi_csn spi_mosi}]
 set_input_delay {*}$outside -min 0.0 [get_ports {spi_csn spi_mosi}]
 set_output_delay {*}$outside -max [expr {0.4 * $spi_period}] [get_ports spi_miso]
@@ -186,15 +188,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
 # CLOCK, RESET AND TEST PORTS
 # Static in these modes, but constrained at 40% of the core clock so that no port goes
 # unchecked. The scan outputs carry the last flop of each chain.
-set outside [at_mean_arrival clk_core]
-set static_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set outside [list -clock clk_core]
+set static_inputs [get_ports {rst_n test_mode scan_en scan_in[*]}]
 set_input_delay {*}$outside -max [expr {0.4 * $core_period}] $static_inputs
 set_input_delay {*}$outside -min 0.0 $static_inputs
-
-# rst_n is asynchronous, so its delay counts from the clock pad and not from the tree's mean
-# arrival, which would take 4.4 ns of its one-period bound.
-set_input_delay -clock clk_core -max [expr {0.4 * $core_period}] [get_ports rst_n]
-set_input_delay -clock clk_core -min 0.0 [get_ports rst_n]
 set_output_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # The tester strobes scan_out only in shift, which has its own budget above. In these modes

@@ -9,7 +9,57 @@ set_dont_use $dont_use_cells
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-  -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] -repair_clock_nets -apply_ndr none
+  -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] -repair_clock_nets -apply_ndr none -balance_levels
+
+# CLOCK FANOUT
+# Below some clock gates the builder left a root buffer with 16 to 32 loads, against the
+# Liberty fanout limit of 8. Such loads are split into groups of up to eight, each behind a new
+# buffer at the group's centre.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $limit} continue
+    set sorted [lsort -command {apply {{a b} {
+      expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $loads]
+    set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
+    set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set name "[$net getName]_split_$group"
+      set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
+      set child [odb::dbNet_create $block $name]
+      $child setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $child
+      set x 0
+      set y 0
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $child
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x / [llength $members]}]
+        set y [expr {$y + $load_y / [llength $members]}]
+      }
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+    }
+    puts "CLOCK FANOUT [$net getName]: [llength $loads] loads split over $groups buffers"
+    incr count
+  }
+  puts "CLOCK FANOUT $count nets split"
+}
+split_clock_fanout 8
 
 # SECTOR-STREAM PORT REGISTERS
 # The tree builder puts a full tree under each clock gate. The sector stream's gate sits in a

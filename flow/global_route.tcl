@@ -19,12 +19,35 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant value. The tie-high net reached 640 SRAM
+# pins across the die (9.8 ns of slew), so every load gets a tie cell of its own.
+repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
+repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
+detailed_placement
+
 # GLOBAL ROUTE
 global_route -allow_congestion -congestion_iterations $grt_iterations -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 
+# ELECTRICAL REPAIR ON GLOBAL ROUTES
+# Routes around the macro rows come out longer than the placement estimate, and the first full
+# pass had 1,931 slew misses after routing. The moved nets are routed again without timing-driven
+# weights, which would make the router ask the timer for every net.
+set ::clock_tree_built 1
+read_constraints func
+skip_forwarded_hold
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_electrical
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -critical_nets_percentage 0
+
 # ANTENNAS
+# Without -allow_congestion each repaired net's reroute rips up its neighbours around every
+# overflow, which had not ended after 30 minutes.
 if {$antenna_iterations > 0} {
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin 30
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin 30 -allow_congestion
 }
 check_antennas -report_file $build_dir/5_1_antenna.rpt
 
@@ -35,12 +58,8 @@ filler_placement $fill_cells
 global_connect
 
 # REPORTS
-# The constraints are read only now. With them loaded, the router asks the timer for every
-# net's slack in each rip-up pass, which took it from 5 to over 30 minutes.
-set ::clock_tree_built 1
-read_constraints func
-skip_forwarded_hold
-set_propagated_clock [all_clocks]
+# The first route runs before the constraints are read. With them loaded, the router asks the
+# timer for every net's slack in each rip-up pass, which took it from 5 to over 30 minutes.
 estimate_parasitics -global_routing
 report_stage
 
