@@ -1,0 +1,99 @@
+First full pass of the frozen RTL
+=================================
+
+The frozen RTL's first clock tree (clock_tree_rework.rst) went through global route, detailed
+route, finish and GDS with the flow of commit 6a8b2e6, with antenna repair left out
+(``ANTENNA_ITERATIONS=0``) to reach a routed database in one sitting. Sign-off then ran on it
+in groups, each with its own output folder. This pass is a dirty one: its purpose was to get
+real reports, and its constraints and tree are older than the ones the flow now has.
+
+Routing
+-------
+
+The global route had 2,063 of overflow. The detailed router took 60 minutes on eight threads
+and stopped after its 40 passes at 15 shorts, all on Metal5 over the second macro of the west
+column, where three signal nets jog across the macro grid's Metal5 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - elapsed
+   * - 0
+     - 39,734
+     - 12 min 45 s
+   * - 1
+     - 7,239
+     - 13 min 45 s
+   * - 2
+     - 6,290
+     - 14 min 39 s
+   * - 3
+     - 269
+     - 5 min 5 s
+   * - 4 to 39
+     - 151 down to 15
+     - 14 min in all
+
+Wire length 8,485,539 um, 852,394 vias. ``check_antennas`` after routing found 379 nets
+over the ratio, as expected without repair.
+
+Sign-off results
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size, structure, crossings, placement, macros, grid
+     - pass
+   * - equiv (final netlist against the synthesized one)
+     - pass
+   * - gatesim (eleven runs on both netlists, four starts each)
+     - pass, 301 s, after the bench fix below
+   * - power (decode window, typical corner)
+     - pass, 138.3 mW (clock 58.5 mW, macros 9.0 mW, pads 12.9 mW)
+   * - ir
+     - pass, 0.78% (9.4 mV) against the 1.6% limit
+   * - corners, parasitics, exceptions
+     - pass
+   * - rtl (final netlist against the RTL)
+     - fail: 1,493 of 10,848 registers and 2 outputs differ. The outputs are ``clkout_adc``
+       and ``clkout_ld``, whose registers synthesis had merged into ``clkout_host``. The
+       registers are not explained yet.
+   * - antenna
+     - fail: 379 nets, no repair in this pass
+   * - routing
+     - fail: 15 shorts on Metal5, and the top-layer item (bond-pad pins on TopMetal2, a
+       ``tool:`` row)
+   * - slack
+     - fail: setup -10.2 ns at slow (a ``nand4_1`` on a long route), recovery -1.76 ns
+       (soft read-path reset), hold -0.76 ns at SRAM ``A_DIN``, output hold -1.97 ns at
+       ``ld_code``, shift hold -1.21 ns
+   * - clocks
+     - fail: port-register skew 1.78 ns at slow against 0.5 ns, clock-pin slew 533 ps at
+       typical on 24 pins against 150 ps
+   * - electrical
+     - fail: 1,931 slew and 367 capacitance misses at slow, one tie-high net on 640 SRAM
+       pins (9.8 ns), two clock buffers with 16 and 32 loads
+   * - sdc
+     - fail: the read-channel, SPI, scan and reset budgets read against the pin edge were
+       shifted by the tree's mean arrival
+
+Fixes taken into the flow
+-------------------------
+
+- The bench judged sector-stream and write-word transfers from time zero, and every gate-level
+  run from a random start failed at 42.5 ns. It now starts judging at the first ``rst_n``.
+- Output hold at ``ld_code`` was checked at the forwarded clock's own edge, one core cycle
+  stricter than the launch on ``phase_enable[0]`` (see the interface specification). The SDC
+  now checks it one core cycle before the launch.
+- Pads on ``clk_core``, ``rc_clk`` and ``spi_sck`` are timed from the edge at the clock pin.
+- Tie cells are split to one a load, electrical repair runs again on the global routes, and
+  clock nets over eight loads are split after the tree.
+
+Not done in this pass: antenna repair, LVS and DRC results (runs below), the shift-mode hold
+misses (scan paths between clock branches), clock-pin slew after routing, and the ``rtl``
+register differences.
