@@ -52,9 +52,9 @@ proc write_checkpoint {name} {
 # paths are not timed here, because it is static in func and mbist and shifts at 20 MHz.
 # Nets are split at 1 mm, because global routes around the macro rows came out far longer
 # than the placement estimate (a nand4_1 at 6.4 ns, a reset buffer at 2.9 ns).
-proc repair_electrical {} {
+proc repair_electrical {args} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -max_wire_length 1000
+  repair_design -max_wire_length 1000 {*}$args
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 

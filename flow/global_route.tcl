@@ -24,24 +24,24 @@ foreach net [[ord::get_db_block] getNets] {
 # pins across the die (9.8 ns of slew), so every load gets a tie cell of its own.
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
-detailed_placement
 
-# GLOBAL ROUTE
-global_route -allow_congestion -congestion_iterations $grt_iterations -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
-
-# ELECTRICAL REPAIR ON GLOBAL ROUTES
+# ELECTRICAL MARGIN
 # Routes around the macro rows come out longer than the placement estimate, and the first full
-# pass had 1,931 slew misses after routing. The moved nets are routed again without timing-driven
-# weights, which would make the router ask the timer for every net.
+# pass had 1,931 slew misses after routing. Repair on the global routes reroutes the grid for
+# every repeater (over ten minutes without an end), so the nets get a 20% margin here instead.
 set ::clock_tree_built 1
 read_constraints func
 skip_forwarded_hold
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-repair_electrical
-global_route -start_incremental
+estimate_parasitics -placement
+repair_electrical -slew_margin 20 -cap_margin 20
+set_placement_padding -global -left 1 -right 1
 detailed_placement
-global_route -end_incremental -allow_congestion -critical_nets_percentage 0
+
+# GLOBAL ROUTE
+# Without timing-driven weights, which would make the router ask the timer for every net.
+global_route -allow_congestion -critical_nets_percentage 0 -congestion_iterations $grt_iterations \
+  -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 
 # ANTENNAS
 # Without -allow_congestion each repaired net's reroute rips up its neighbours around every
@@ -58,8 +58,6 @@ filler_placement $fill_cells
 global_connect
 
 # REPORTS
-# The first route runs before the constraints are read. With them loaded, the router asks the
-# timer for every net's slack in each rip-up pass, which took it from 5 to over 30 minutes.
 estimate_parasitics -global_routing
 report_stage
 
