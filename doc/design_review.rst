@@ -29,10 +29,12 @@ first review and R2-1 to R2-5 from the second.
        synchronizer on the stopped ``spi_sck`` and goes to the wrong address.
      - serious
      - No synchronizer on ``spi_sck``. ``rst_n`` resets its flops directly,
-       ``spi_csn`` clears only the bit counter, and both releases are timed
-       as recovery.
+       ``spi_csn`` clears only the bit counter. The release from ``spi_csn``
+       is timed as recovery, the one from ``rst_n`` is bounded to one SPI
+       period.
      - bench runs spi and resets (a register access in the first frame
-       after each reset)
+       after each reset), and the planted fault ``spi_reset_synchronizer``,
+       which the spi run catches
    * - DR-3
      - In scan shift, a 0 passing the second stage of a reset synchronizer
        resets a whole domain and empties the chains.
@@ -52,7 +54,9 @@ first review and R2-1 to R2-5 from the second.
      - Interface registers clear synchronously on their own phase enable
        only, and the multicycle paths name their pins.
      - bench run resets (each soft reset at every divider phase in
-       mid-traffic), with the launch-phase check in every run
+       mid-traffic), with the launch-phase check in every run, and the
+       planted fault ``ld_code_asynchronous_clear``, which the resets run
+       catches
    * - DR-5
      - A read-path reset with ``rc_clk`` stopped, or seen late at 1x, lets
        the write pointer keep its count or jump, so stale bytes enter PI as
@@ -101,8 +105,11 @@ first review and R2-1 to R2-5 from the second.
        and the macro-field drop would be near 3%.
      - serious
      - MBIST tests one macro at a time.
-     - final-netlist MBIST run passing on every SRAM, with its power report
-       beside the workload's (not run yet)
+     - gate-level bench run mbist on the final netlist (sign-off's gatesim,
+       every SRAM passing), the planted fault ``sram_stuck_bit``, which the
+       mbist run reports as a fail of every macro, and the MBIST run's power
+       beside the workload's: 50.7 mW against 138.3 mW in the decode phase
+       (first_full_pass.rst)
    * - DR-10
      - MBIST starting during a fill write, or the first byte after MBIST in
        the cycle after A_BIST_EN falls, breaks the SRAM's rules, and
@@ -112,7 +119,10 @@ first review and R2-1 to R2-5 from the second.
        only with the read path in reset, and one gated clock drives A_CLK
        and A_BIST_CLK.
      - bench run mbist (a start refused in traffic, MBIST ended and the read
-       path released in mid-traffic)
+       path released in mid-traffic) and the planted fault
+       ``mbist_start_in_traffic``. The wrapper's guard cycle is not tested:
+       with the guard removed every run still passes, because the kit's
+       SRAM model does not check accesses next to an ``A_BIST_EN`` change.
    * - DR-11
      - Cell area was taken as 0.6 mm2, and with 7,000 scan flops it is about
        0.72 mm2.
@@ -127,7 +137,8 @@ first review and R2-1 to R2-5 from the second.
      - minor
      - The requirement defines peak power by this window and is kept. The
        decode phase's power is reported beside it (see R2-3).
-     - power report of both windows in runs/ (not run yet)
+     - power of both windows from the same run: 53.3 mW over the 40,000
+       cycles, 138.3 mW in the decode phase (first_full_pass.rst)
    * - R2-1
      - At 8x the fixed slots of ``ld_code`` (4.717 ns) and the channel bits
        (4.78 ns) slip by one slot about every 77 bits, and a 3T mark that
@@ -155,8 +166,10 @@ first review and R2-1 to R2-5 from the second.
      - Both are checked with the decode phase's own activity window, with
        the other buffer filling. The 40,000-cycle figure stays for throughput
        and is reported beside it.
-     - flow run: IR drop and current density on the decode window (not run
-       yet)
+     - flow run: IR drop and current density on the decode window. The
+       drop is 0.78% against 1.6%. Current density fails on 12 Metal1
+       shapes of 0.16 um inside small cells, worst 1.20 of the limit
+       (first_full_pass.rst), so this row is open.
    * - R2-4
      - The unit table ran MBIST on all ten macros at once, while the test
        section ran one at a time.

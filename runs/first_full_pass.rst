@@ -82,6 +82,34 @@ Sign-off results
      - fail: the read-channel, SPI, scan and reset budgets read against the pin edge were
        shifted by the tree's mean arrival
 
+Power windows and current density
+---------------------------------
+
+The same database's power in three windows, each a ``signoff run --only power`` with the
+window set by ``-D``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run and window
+     - power (mW)
+   * - workload, decode phase (the grid's window)
+     - 138.3
+   * - workload, 40,000 cycles from the decode start (``-D power_to=window_end_ns``)
+     - 53.3
+   * - mbist, from the start to the end of MBIST (``-D power_run=test=mbist``)
+     - 50.7
+
+``make current-density`` on this run's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``
+(1.25 times the decode-phase current against 70% of the LEF's DC limit) fails: 12 of 1,478,626
+segments and vias are over, all on Metal1 at 0.16 um, the worst at a ratio of 1.20 (0.108 mA).
+Every wider segment and every via is at most 0.375 of its limit (TopMetal1 next to a supply
+pad).
+
+::
+
+   FAIL current density: 12 of 1478626 segments and vias over the limit, worst ratio 1.200 on Metal1 of VDD
+
 Fixes taken into the flow
 -------------------------
 
