@@ -56,4 +56,19 @@ corner. Area is the placed standard-cell area with the ten SRAMs.
      - not estimated
      - not routed
      - 4,152,604 (53%)
-
+   * - `port_registers <port_registers.rst>`_
+     - clock tree with timing repair
+     - -0.187
+     - -0.280
+     - +0.070
+     - 1,856 (trial global route)
+     - not routed
+     - 4,356,962 (55%)
+   * - `first_full_pass <first_full_pass.rst>`_ (first tree of the frozen RTL)
+     - GDS and sign-off, no antenna repair
+     - -10.22 (sign-off, extracted)
+     - -1,485 (setup, sign-off)
+     - -1.97 (output hold, sign-off)
+     - 2,063
+     - 15 router shorts
+     - 4,336,196 (55%)
