@@ -122,6 +122,35 @@ Fixes taken into the flow
 - Tie cells are split to one a load, electrical repair runs again on the global routes, and
   clock nets over eight loads are split after the tree.
 
-Not done in this pass: antenna repair, LVS and DRC results (runs below), the shift-mode hold
-misses (scan paths between clock branches), clock-pin slew after routing, and the ``rtl``
-register differences.
+Decks
+-----
+
+``signoff run --only lvs`` took 98 minutes and passes 24 of its 25 items. The one failure is
+the Metal5 short of the routing check (VDD, VSS and net ``_169012_``). ``--only drc`` had not
+finished after two and a half hours, because the density deck's fill rules take about 12
+minutes each at this die size. The decks that had ended found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck
+     - markers
+   * - back end
+     - 1,047 Pad.fR (563 on Metal2, 92 to 116 on each of Metal3 to TopMetal2): metal fill too
+       close to the pads
+   * - density
+     - 42 fill rules (M2Fil.h 14, M5Fil.h 13, M3Fil.h 5, M1Fil.h 4, M4Fil.h 4, AFil.g 1) and
+       one M2.j
+   * - front end, wells, extra decks 1 to 5
+     - none
+
+Record
+------
+
+``runs/signoff.csv`` holds the figures of the sign-off run on this database with the
+configuration and constraints of commit 99d019c, all checks but the decks (``--record``, 40
+minutes). It is the reference for the record check until the next full run.
+
+Not done in this pass: antenna repair, the shift-mode hold misses (scan paths between clock
+branches), clock-pin slew after routing, a DRC run to its end, and the ``rtl`` register
+differences.
