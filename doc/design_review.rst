@@ -44,8 +44,8 @@ first review and R2-1 to R2-5 from the second.
        is held high in ``shift``.
      - scan shift simulation of every chain (``make scan-shift``), with 0
        and 1 through every synchronizer stage. It passes all four chains on
-       the placed netlist, through all 30 synchronizer stages. The
-       final-netlist run is still to come.
+       the final netlist of the first full pass, through all 30 synchronizer
+       stages (first_full_pass.rst).
    * - DR-4
      - A write-path reset one core cycle before a ``clkout_ld`` edge changes
        ``ld_code`` 9.4 ns before the driver samples it, against 17.0 ns

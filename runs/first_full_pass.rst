@@ -122,6 +122,27 @@ Fixes taken into the flow
 - Tie cells are split to one a load, electrical repair runs again on the global routes, and
   clock nets over eight loads are split after the tree.
 
+Own checks on the final database
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make scan-shift NETLIST=build/p1/final.v``
+     - pass: four chains of 2,677 flops, 0 and 1 through all 30 synchronizer stages, 256 s
+   * - ``make four-state`` on the final netlist
+     - pass: no control output unknown after reset
+   * - ``make utilization``
+     - 55.2% (1,696,734 um2 of cells and 2,639,461 um2 of macros over 7,858,429 um2)
+   * - ``make port-skew`` with sign-off's extracted parasitics
+     - worst 457 ps (sector stream against ``clkout_host`` at slow), over the 300 ps bar
+
+Sign-off's own port-register item reads 1.78 ns on the same database, because it measures
+from the mean arrival of all ``clk_core`` registers (4.27 ns at slow), which the PO corrector's
+5,406 sinks behind one gate pull late.
+
 Decks
 -----
 
