@@ -76,3 +76,32 @@ the fast corner.
 The routability mode and the wider spine took the global-route overflow only from 2,063 to
 1,856, so the spine between the middle macro pairs is still the hot spot (see
 global_route.rst).
+
+Global and detailed route of this tree
+--------------------------------------
+
+``flow/global_route.tcl`` at commit 99d019c on this tree: tie cells split (653 ``sg13g2_tiehi``
+for one), a 20% slew and capacitance margin in electrical repair at placement parasitics (182
+buffers), the global route without timing-driven weights, and one round of antenna repair with
+congestion allowed.
+
+::
+
+   [INFO GRT-0012] Found 398 antenna violations.
+   [INFO GRT-0302] Inserted 113 jumpers for 104 nets.
+   [INFO GRT-0012] Found 300 antenna violations.
+   [INFO GRT-0015] Inserted 524 diodes.
+   [INFO ANT-0002] Found 30 net violations.
+   RESULT wns -2.393 tns -103.485 hold -3.703
+
+The stage took 8 minutes. The overflow was 2,019 (580 / 281 / 755 / 211 on Metal2 to Metal5).
+Repair on the global routes had been tried first and stopped: the router reroutes the grid for
+every repeater, and it had not ended after ten minutes. On global-route parasitics the worst
+setup path is in the ECC buffer's fill slot logic, where a ``nor2b_1`` takes 3.35 ns on a long
+net, and the clock reaches the ECC buffer's registers 1 ns later than the tree stage estimated.
+
+The detailed route of this global route converged far more slowly than the first full pass's:
+39,908 violations after the first pass, 695 after the fourth and about 400 after 23 passes,
+against 15 at the end for the first full pass. It had not ended when this was written, so
+this tree has no routed database or sign-off run yet.
+
