@@ -98,8 +98,11 @@ first review and R2-1 to R2-5 from the second.
      - flow run: global route of the floorplan with no channel overflow,
        recorded in runs/ with the congestion map. With 160 um channels the
        total overflow fell from 4,346 to 2,063 and the channel mouths are
-       nearly clear; what is left is a hot spot in the spine between the
-       middle macro pairs. Open until a global route has no overflow.
+       nearly clear; what is left is a hot spot in the spine at the height
+       of the middle channels. A spine widened to 593 um and routability
+       placement gave 1,923 and 2,019, so the band stays. The detailed
+       router took the 2,063 route to 15 shorts (first_full_pass.rst). Open
+       until a global route has no overflow.
    * - DR-9
      - March C- on all ten SRAMs at once draws about 107 mW in the macros,
        and the macro-field drop would be near 3%.
