@@ -46,7 +46,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/bolus_chip.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, the four-state reset check on the synthesized netlist, and each own check once on a bad input that it must reject.
 
-Flow targets: `make synth`, `make place`, `make cts`, `make route`, `make gds`, and `make trial-timing BUILD=<folder>` for judging an RTL change at global placement. Own checks: `make scan-shift`, `make four-state`, `make current-density`, `make utilization`, `make port-skew`, each with a `test-` target on a bad input. Make `build/` a link to a cache folder before a long run.
+Flow targets: `make synth`, `make place`, `make cts`, `make route`, `make gds`, and `make trial-timing BUILD=<folder>` for judging an RTL change at global placement. `make signoff` rebuilds everything from a clean checkout to the filled GDS, runs `signoff run signoff/bolus_chip.toml --record` and then the own checks on the final database. At this die size the DRC decks alone take over two and a half hours, so while working we run the sign-off in groups with `--only` and an `--out` of their own. Own checks: `make scan-shift`, `make four-state`, `make current-density`, `make utilization`, `make port-skew`, each with a `test-` target on a bad input. Make `build/` a link to a cache folder before a long run.
 
 ## Layout of the repository
 
