@@ -67,7 +67,7 @@ Flow targets: `make synth`, `make place`, `make cts`, `make route`, `make gds`, 
 
 Closed: the full-size RTL of every unit, pipelined for 106 MHz, the reference model and top testbench with mutants and coverage in CI, the constraints by mode, five planted project faults, and the flow from synthesis through placement, the clock tree, global and detailed routing, antenna repair, fill cells, GDS with seal ring and metal fill, and `make signoff`. On the first routed database, sign-off passes gatesim, equiv, size, structure, crossings, placement, macros, grid, power, ir, corners, parasitics and exceptions.
 
-Open, each with a row in signoff/pending:
+Open (signoff/pending has a row, with its figure and cause, for each sign-off check among them):
 - **Timing after routing.** Long routes around the macro rows load weak cells (a `nand4_1` at 6.4 ns after global route, -10.2 ns setup signed off), and hold misses at the SRAM data inputs (-0.76 ns at slow), at `ld_code` (fixed in the SDC since) and in shift between gated branches (-1.21 ns). No ECO on the routed database has been run yet (runs/first_full_pass.rst).
 - **Clock tree.** The gated branches are not balanced against each other (3.37 ns on clk_core, runs/port_registers.rst). Sign-off holds the port registers to the mean arrival of all the clock's registers, which the PO corrector's 5,406 sinks at 5.3 ns pull to 4.27 ns, so the port registers at 2.3 to 3.4 ns miss its 0.5 ns by up to 1.78 ns. 24 clock pins are over 150 ps of slew after routing.
 - **Electrical.** Slew and capacitance misses on long routes. The flow now splits tie cells and clock loads over eight and adds a 20% margin before the global route; this has not been signed off yet.
