@@ -749,8 +749,18 @@ rules suggest, and one load takes 118 us at 20 MHz. The reference is published i
 - In ``shift`` the ``rc_clk`` and ``spi_sck`` flops shift on ``clk_core``
   through the test clock multiplexers, and the clock gates are open through
   their test enable.
+- The ``rc_clk`` and ``spi_sck`` flops sit on trees of their own behind the
+  test clock multiplexers, so their arrival in ``shift`` differs from that of
+  the core tree. Each chain takes the flops of such a branch in one run, and
+  where it passes between branches from one rising-edge flop to another, a
+  lockup latch (``sg13g2_dllrq_1``, open while the launching flop's clock is
+  low) holds the data for half a shift cycle. The frozen RTL's chains cross
+  branches eight times and get eight latches. A falling-edge flop on either
+  side already gives the half cycle, and gets no latch.
 - No chain ends on a synchronizer's first stage. The chains are stitched
-  after global placement, and a check traces them from the scan pads.
+  after global placement, and a check traces them from the scan pads, through
+  buffers and lockup latches, and fails where a crossing between rising-edge
+  flops has no latch.
 - The scan shift simulation runs every chain on the final netlist with a
   pattern that puts 0 and 1 through every synchronizer stage. On the placed
   netlist it passes all four chains, with 0 and 1 through all 30

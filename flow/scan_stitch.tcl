@@ -51,6 +51,86 @@ if {$count < $scan_chains} {
   error "only $count scan flops"
 }
 
+# CLOCK BRANCHES
+# In shift the rc_clk and spi_sck flops take the core clock through their test clock
+# multiplexers, whose trees are built apart from the core tree. A flop's branch is the
+# multiplexer or pad that its clock comes from, through buffers, inverters and clock gates.
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inverted 0
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "no driver on clock net [$net getName]"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_IOPad* $master]} {
+      return [list [$net getName] $inverted]
+    }
+    if {[string match *clock_mux* [$driver getName]]} {
+      return [list [$driver getName] $inverted]
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    set next ""
+    foreach pin {CLK A} {
+      set iterm [$driver findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    if {$next eq ""} {
+      error "clock of [$inst getName] passes $master, which has no CLK or A input"
+    }
+    set net $next
+  }
+  error "clock of [$inst getName] is deeper than 16 cells"
+}
+
+set branch {}
+set inverted {}
+foreach flop $flops {
+  set inst [lindex $flop 0]
+  lassign [clock_branch $inst] source edge
+  dict set branch $inst $source
+  dict set inverted $inst $edge
+}
+
+# Flops of a multiplexed branch are stitched in one run where the chain first meets the branch,
+# so that each chain crosses between branches as few times as possible.
+proc group_branches {order branch} {
+  set slots {}
+  set runs {}
+  foreach inst $order {
+    set source [dict get $branch $inst]
+    if {![string match *clock_mux* $source]} {
+      lappend slots [list inst $inst]
+    } else {
+      if {![dict exists $runs $source]} {
+        lappend slots [list run $source]
+      }
+      dict lappend runs $source $inst
+    }
+  }
+  set grouped {}
+  foreach slot $slots {
+    lassign $slot kind item
+    if {$kind eq "inst"} {
+      lappend grouped $item
+    } else {
+      lappend grouped {*}[dict get $runs $item]
+    }
+  }
+  return $grouped
+}
+
 # CHAIN ORDER
 # The flops are cut by x into one strip per chain. Each chain runs north up the west half of
 # its strip and back south down the east half, in 20 um bands that alternate direction, so
@@ -86,6 +166,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
+  set order [group_branches $order $branch]
+
   # A synchronizer's first stage must not end a chain, since scan_out would then read a
   # possibly metastable flop. Such a flop trades places with its predecessor.
   if {[string match *first_stage* [[lindex $order end] getName]]} {
@@ -94,15 +176,53 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains $order
 }
 
+# LOCKUP LATCHES
+# Where a chain passes from one branch to another between two rising-edge flops, a latch that
+# is open while the launching branch's clock is low holds the data for half a cycle, so the
+# capture flop's branch may arrive up to half a shift period later. A falling-edge flop on
+# either side already gives that half cycle, and a latch there would remove it.
+set lockup_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set lockups 0
+proc lockup_latch {block chain launch data} {
+  global lockup_master tie_master lockups
+  set name "lockup_${chain}_$lockups"
+  incr lockups
+  set latch [odb::dbInst_create $block $lockup_master $name]
+  set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+  foreach inst [list $latch $tie] {
+    $inst setLocation {*}[$launch getLocation]
+    $inst setPlacementStatus PLACED
+  }
+  set high [odb::dbNet_create $block "${name}_high"]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  [$latch findITerm D] connect $data
+  [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+  set output [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $output
+  return $output
+}
+
 # STITCHING
 lassign [pad_core_net $block scan_en p2c] scan_enable_iterm scan_enable
 set report [open $build_dir/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lassign [pad_core_net $block "scan_in\[$chain\]" p2c] scan_in_iterm previous
+  set launch ""
+  set crossings 0
+  set chain_lockups $lockups
   foreach inst [lindex $chains $chain] {
+    if {$launch ne "" && [dict get $branch $launch] ne [dict get $branch $inst]} {
+      incr crossings
+      if {![dict get $inverted $launch] && ![dict get $inverted $inst]} {
+        set previous [lockup_latch $block $chain $launch $previous]
+      }
+    }
     connect_pin $inst SCE $scan_enable
     connect_pin $inst SCD $previous
     set previous [output_net $block $inst]
+    set launch $inst
   }
 
   # The RTL ties scan_out low; the tie cell goes once nothing else uses it.
@@ -118,9 +238,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
   set members [lindex $chains $chain]
-  puts $report "chain $chain length [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
+  puts $report "chain $chain length [llength $members] crossings $crossings lockups [expr {$lockups - $chain_lockups}] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
 }
 close $report
-puts "SCAN [llength $chains] chains over $count flops"
+global_connect
+puts "SCAN [llength $chains] chains over $count flops, $lockups lockup latches"
 
 write_checkpoint 3_2_scan_stitch

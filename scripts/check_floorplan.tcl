@@ -257,32 +257,79 @@ foreach inst [$block getInsts] {
     lappend failures "flop [$inst getName] is no scan flop"
   }
 }
-# Repair buffers may sit between a flop and the next one, so nets are followed through buffers.
-proc net_loads {net} {
+# Repair buffers and lockup latches may sit between a flop and the next one, so nets are
+# followed through both. Each load comes with the latches on its way.
+proc net_loads {net {latches {}}} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    set path $latches
+    if {[string match sg13g2_buf_* $master]} {
       set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL"} {
-        lappend loads {*}[net_loads $output]
-      }
+    } elseif {$master eq "sg13g2_dllrq_1" && [[$iterm getMTerm] getName] eq "D"} {
+      lappend path $inst
+      set output [[$inst findITerm Q] getNet]
     } else {
-      lappend loads $iterm
+      lappend loads [list $iterm $latches]
+      continue
+    }
+    if {$output ne "NULL"} {
+      lappend loads {*}[net_loads $output $path]
     }
   }
   return $loads
 }
+
+# A flop's clock branch is the test clock multiplexer or the pad that its clock comes from.
+# Between two rising-edge flops on different branches the chain must pass a lockup latch that
+# the launching flop's clock opens while low.
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inverted 0
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_IOPad* $master] || [string match *clock_mux* [$driver getName]]} {
+      return [list [$driver getName] $inverted]
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return [list unknown $inverted]
+}
 set lengths {}
 set visited {}
+set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [[pad_iterm $block "scan_in\[$chain\]" p2c] getNet]
   set length 0
   set last ""
   while {$net ne "NULL"} {
     set next ""
-    set loads [net_loads $net]
+    set loads {}
+    set passed {}
+    foreach load [net_loads $net] {
+      lassign $load iterm latches
+      lappend loads $iterm
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set passed $latches
+      }
+    }
     foreach iterm $loads {
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         set next [$iterm getInst]
@@ -290,6 +337,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     if {$next eq "" || [dict exists $visited [$next getName]]} break
     dict set visited [$next getName] 1
+    if {$last ne ""} {
+      lassign [clock_source $last] launch_branch launch_inverted
+      lassign [clock_source $next] capture_branch capture_inverted
+      if {"unknown" in [list $launch_branch $capture_branch]} {
+        lappend failures "no clock source found for [$last getName] or [$next getName]"
+      } elseif {$launch_branch ne $capture_branch && !$launch_inverted && !$capture_inverted} {
+        set gates {}
+        foreach latch $passed {
+          lappend gates [[[$latch findITerm GATE_N] getNet] getName]
+        }
+        if {[[[$last findITerm CLK] getNet] getName] ni $gates} {
+          lappend failures "chain $chain passes from $launch_branch to $capture_branch at [$next getName] without a lockup latch"
+        }
+        incr lockups
+      }
+    }
     incr length
     set last $next
     set net [[$next findITerm Q] getNet]
@@ -302,7 +365,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend failures "chain $chain ends on [$last getName]"
   }
 }
-puts "scan chains $lengths over $flops flops"
+puts "scan chains $lengths over $flops flops, $lockups branch crossings with lockup latches"
 if {[tcl::mathop::+ {*}$lengths] != $flops} {
   lappend failures "chains hold [tcl::mathop::+ {*}$lengths] of $flops flops"
 }

@@ -125,6 +125,11 @@ from = ["rst_n"]
 reason = "rst_n is asynchronous; it clears every domain directly and its release passes each domain's reset synchronizer, except the SPI flops, which release while spi_sck is stopped (design review DR-2) and whose recovery is timed"
 
 # SCAN
+[[allow]]
+what = "latch"
+names = ["lockup_*"]
+reason = "lockup latches where a scan chain passes between the core clock tree and a test clock multiplexer's tree, stitched after global placement"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]

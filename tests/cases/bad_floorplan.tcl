@@ -24,4 +24,19 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# LOCKUP LATCH BYPASSED
+# The flop after the first lockup latch takes the launching flop's output directly.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_dllrq_1"} {
+    set data [[$inst findITerm D] getNet]
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        $iterm disconnect
+        $iterm connect $data
+      }
+    }
+    break
+  }
+}
+
 write_db $build_dir/bad_floorplan.odb

@@ -1,8 +1,8 @@
 #!/bin/sh
-# The floorplan check passes on the placed design and fails on a copy with a turned macro
-# and an open channel mouth.
+# The floorplan check passes on the placed design and fails on a copy with a turned macro,
+# an open channel mouth and a bypassed lockup latch.
 set -e
-build=build/bolus_chip
+build=${BUILD_DIR:-build/bolus_chip}
 openroad -exit -no_splash -log $build/bad_floorplan.log tests/cases/bad_floorplan.tcl > /dev/null
 openroad -exit -no_splash -log $build/check_floorplan.log scripts/check_floorplan.tcl > /dev/null
 if CHECK_ODB=$build/bad_floorplan.odb openroad -exit -no_splash -log $build/check_bad_floorplan.log \
@@ -10,7 +10,8 @@ if CHECK_ODB=$build/bad_floorplan.odb openroad -exit -no_splash -log $build/chec
   echo "check_floorplan passed a bad floorplan"
   exit 1
 fi
-for expected in "u_buf0_ram1.u_macro is R0, expected MX" "soft blockages, expected 12"; do
+for expected in "u_buf0_ram1.u_macro is R0, expected MX" "soft blockages, expected 12" \
+    "without a lockup latch"; do
   if ! grep -q "FAIL.*$expected" $build/check_bad_floorplan.log; then
     echo "check_floorplan missed: $expected"
     exit 1
