@@ -6,9 +6,54 @@ set_dont_use $dont_use_cells
 # Metal2 and Metal3 carry the pin access under the cells, so the router is kept off most of
 # their tracks, which shortens detailed routing.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+
+# SPINE
+# The spine: from the west column's east edge to the east column's west edge, over the core's
+# height, since its traffic continues to the pads on the north and south.
+set west_edge {}
+set east_edge {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set box [$inst getBBox]
+  set lx [ord::dbu_to_microns [$box xMin]]
+  set ux [ord::dbu_to_microns [$box xMax]]
+  if {[string match *_buf0_* [$inst getName]]} {
+    lappend west_edge $ux
+  } else {
+    lappend east_edge $lx
+  }
 }
+if {[llength $west_edge] != 5 || [llength $east_edge] != 5} {
+  error "expected five SRAMs in each column, found [llength $west_edge] and [llength $east_edge]"
+}
+set spine_west [tcl::mathfunc::max {*}$west_edge]
+set spine_east [tcl::mathfunc::min {*}$east_edge]
+set core [[ord::get_db_block] getCoreArea]
+set core_west [ord::dbu_to_microns [$core xMin]]
+set core_south [ord::dbu_to_microns [$core yMin]]
+set core_east [ord::dbu_to_microns [$core xMax]]
+set core_north [ord::dbu_to_microns [$core yMax]]
+
+# A region's adjustment scales the layer's adjusted capacity again, so each layer gets the
+# spine's adjustment everywhere, and the rest of the core is brought back to the layer's own.
+# Regions that reach the die's edge gave the router more capacity than the layer has tracks.
+set outside [list \
+  [list $core_west $core_south $spine_west $core_north] \
+  [list $spine_east $core_south $core_east $core_north]]
+foreach {layer adjustment} $layer_adjustments {
+  set spine_adjustment $adjustment
+  if {[dict exists $spine_adjustments $layer]} {
+    set spine_adjustment [dict get $spine_adjustments $layer]
+  }
+  set_global_routing_layer_adjustment $layer $spine_adjustment
+  if {$spine_adjustment != $adjustment} {
+    set rest [expr {1.0 - (1.0 - $adjustment) / (1.0 - $spine_adjustment)}]
+    foreach region $outside {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $rest
+    }
+  }
+}
+puts "SPINE $spine_west to $spine_east adjustments $spine_adjustments"
 
 # CLOCK NET RULES
 # The tree builder gives the clock nets double spacing. Around the SRAM channels the router then

@@ -59,6 +59,13 @@ set min_route_layer Metal2
 set max_route_layer Metal5
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The spine between the macro columns carries the north-south traffic of all ten SRAMs, and the
+# global route's overflow there was vertical (Metal2 and Metal4), so the spine keeps more of
+# its vertical tracks. SPINE_ADJUSTMENTS overrides the list for experiments.
+set spine_adjustments {Metal2 0.3 Metal4 0.05}
+if {[info exists ::env(SPINE_ADJUSTMENTS)]} {
+  set spine_adjustments $::env(SPINE_ADJUSTMENTS)
+}
 
 # PLACEMENT
 set place_density 0.60
@@ -66,6 +73,7 @@ set scan_chains 4
 set threads 4
 
 # CLOCK TREE
+set clock_gate_sinks 64                  ;# registers behind one clock gate, copies beyond
 set cts_cluster_size 8                   ;# Liberty fanout limit
 set cts_cluster_diameter 60
 set cts_buffer_distance 150
