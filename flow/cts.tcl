@@ -3,6 +3,78 @@ load_checkpoint $build_dir/3_place.odb
 read_constraints func
 set_dont_use $dont_use_cells
 
+# CLOCK GATE COPIES
+# The tree builder puts a full tree under each clock gate, and the PO corrector's gate with
+# 5,406 registers came out 2 ns later than the small gates. Every gate with more than
+# $clock_gate_sinks registers is copied, one copy for each group of registers by location, so
+# that every gated branch below the core tree is about as deep.
+proc split_clock_gate {gate limit} {
+  set block [ord::get_db_block]
+  set net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set count [llength $sinks]
+  if {$count <= $limit} {
+    return 0
+  }
+  set groups [expr {($count + $limit - 1) / $limit}]
+  set columns [expr {int(ceil(sqrt($groups)))}]
+  set by_x [lsort -integer -index 1 [lmap iterm $sinks {list $iterm {*}[[$iterm getInst] getLocation]}]]
+  set column_size [expr {($count + $columns - 1) / $columns}]
+  set index 0
+  for {set column 0} {$column < $columns} {incr column} {
+    set strip [lsort -integer -index 2 [lrange $by_x [expr {$column * $column_size}] [expr {($column + 1) * $column_size - 1}]]]
+    set strip_groups [expr {max(1, ($groups * [llength $strip] + $count - 1) / $count)}]
+    set size [expr {([llength $strip] + $strip_groups - 1) / $strip_groups}]
+    for {set group 0} {$group < $strip_groups} {incr group} {
+      set members [lrange $strip [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      if {![llength $members]} continue
+      set x 0
+      set y 0
+      foreach member $members {
+        set x [expr {$x + [lindex $member 1] / double([llength $members])}]
+        set y [expr {$y + [lindex $member 2] / double([llength $members])}]
+      }
+      if {$index == 0} {
+        set copy $gate
+        set copy_net $net
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
+        set copy_net [odb::dbNet_create $block "[$net getName]_copy_$index"]
+        $copy_net setSigType CLOCK
+        foreach pin {GATE SCE CLK} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $copy_net
+        foreach member $members {
+          set iterm [lindex $member 0]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+      }
+      $copy setLocation [expr {int($x)}] [expr {int($y)}]
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+  }
+  puts "CLOCK GATE [$gate getName]: $count registers over $index gates"
+  return [expr {$index - 1}]
+}
+
+set copies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    incr copies [split_clock_gate $inst $clock_gate_sinks]
+  }
+}
+puts "CLOCK GATE $copies copies"
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
 # CLOCK TREE
 # The Liberty fanout limit of 8 binds clock nets too, so leaf clusters hold 8 sinks at most.
 # The SRAM clock pins sit behind their wrappers' clock gates and join the register tree there.
@@ -115,7 +187,8 @@ proc copy_gate_for {name registers} {
     set x 0
     set y 0
     foreach register $members {
-      if {[gate_of [[$register findITerm CLK] getNet]] ne $gate} {
+      set register_gate [gate_of [[$register findITerm CLK] getNet]]
+      if {[regsub {_copy_[0-9]+$} [$register_gate getName] {}] ne [regsub {_copy_[0-9]+$} [$gate getName] {}]} {
         error "[$register getName] is behind another clock gate"
       }
       lassign [$register getLocation] register_x register_y
