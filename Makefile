@@ -9,7 +9,7 @@ OPENROAD_ROUTE := openroad -exit -no_splash -threads 8
 RTL := $(sort $(wildcard rtl/*.sv)) $(wildcard design.json)
 FLOW := flow/settings.tcl flow/common.tcl constraints/bolus_chip.sdc
 
-.PHONY: signoff ci all synth floorplan place congestion ci-flow check-floorplan test-check-floorplan early cts route gds clean trial-timing
+.PHONY: signoff ci all synth floorplan place congestion ci-flow check-floorplan test-check-floorplan test-ci-checks early cts route gds clean trial-timing
 .DELETE_ON_ERROR:
 
 all: place
@@ -71,6 +71,12 @@ ci-flow: $(BUILD)/3_2_scan_stitch.odb check-floorplan
 check-floorplan: $(BUILD)/3_2_scan_stitch.odb
 	$(OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || \
 	  { grep FAIL $(BUILD)/check_floorplan.log; exit 1; }
+
+# An SDC that stops with an error part way must fail the constraint check.
+test-ci-checks: $(BUILD)/3_2_scan_stitch.odb
+	! CHECK_MODE=shift CHECK_SDC=tests/cases/sdc_stops.sdc $(OPENROAD) -log $(BUILD)/ci_checks_bad.log \
+	  flow/ci_checks.tcl > /dev/null
+	grep "^FAIL.*reading the SDC stopped" $(BUILD)/ci_checks_bad.log
 
 test-check-floorplan: $(BUILD)/3_2_scan_stitch.odb
 	tests/cases/run_check_floorplan.sh

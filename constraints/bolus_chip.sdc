@@ -143,103 +143,103 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$outside -min 0.0 $data_inputs
   set_output_delay {*}$outside -max [expr {0.4 * $core_period}] $output_ports
   set_output_delay {*}$outside -min 0.0 $output_ports
-  return
+} else {
+
+  # WOBBLE ADC
+  set outside [at_mean_arrival clkout_adc]
+  set_input_delay {*}$outside -max [expr {0.5 * $interface_period}] [get_ports {wb_data[*]}]
+  set_input_delay {*}$outside -min 0.0 [get_ports {wb_data[*]}]
+
+  # HOST WRITE WORDS
+  # wr_ready is launched like the sector stream, at 45%.
+  set outside [at_mean_arrival clkout_host]
+  set_input_delay {*}$outside -max [expr {0.5 * $interface_period}] [get_ports {wr_data[*] wr_valid}]
+  set_input_delay {*}$outside -min 0.0 [get_ports {wr_data[*] wr_valid}]
+  set_output_delay {*}$outside -max [expr {0.45 * $interface_period}] [get_ports wr_ready]
+  set_output_delay {*}$outside -min 0.0 [get_ports wr_ready]
+
+  # SECTOR STREAM
+  # so_ready is captured like the write words, at 50%.
+  set_input_delay {*}$outside -max [expr {0.5 * $interface_period}] [get_ports so_ready]
+  set_input_delay {*}$outside -min 0.0 [get_ports so_ready]
+  set_output_delay {*}$outside -max [expr {0.45 * $interface_period}] [get_ports {so_data[*] so_valid}]
+  set_output_delay {*}$outside -min 0.0 [get_ports {so_data[*] so_valid}]
+
+  # LASER DRIVER
+  set outside [at_mean_arrival clkout_ld]
+  set_output_delay {*}$outside -max [expr {0.45 * $interface_period}] [get_ports {ld_code[*]}]
+  set_output_delay {*}$outside -min 0.0 [get_ports {ld_code[*]}]
+
+  # READ CHANNEL
+  # Budgets on the clock pads' own clocks count from the edge at the clock pin.
+  set outside [list -clock rc_clk]
+  set_input_delay {*}$outside -max [expr {0.4 * $rc_period}] [get_ports {rc_data[*] rc_valid rc_sync}]
+  set_input_delay {*}$outside -min 0.0 [get_ports {rc_data[*] rc_valid rc_sync}]
+
+  # SPI
+  # spi_miso is launched on a rising edge and sampled by the host on the next one, at 40%.
+  set outside [list -clock spi_sck]
+  set_input_delay {*}$outside -max [expr {0.4 * $spi_period}] [get_ports {spi_csn spi_mosi}]
+  set_input_delay {*}$outside -min 0.0 [get_ports {spi_csn spi_mosi}]
+  set_output_delay {*}$outside -max [expr {0.4 * $spi_period}] [get_ports spi_miso]
+  set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
+
+  # CLOCK, RESET AND TEST PORTS
+  # Static in these modes, but constrained at 40% of the core clock so that no port goes
+  # unchecked. The scan outputs carry the last flop of each chain.
+  set outside [list -clock clk_core]
+  set static_inputs [get_ports {rst_n test_mode scan_en scan_in[*]}]
+  set_input_delay {*}$outside -max [expr {0.4 * $core_period}] $static_inputs
+  set_input_delay {*}$outside -min 0.0 $static_inputs
+  set_output_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
+  set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+  # The tester strobes scan_out only in shift, which has its own budget above. In these modes
+  # the pins carry no data, so only their hold check is kept.
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+
+  # FORWARDED CLOCK PINS
+  # Each forwarded clock leaves its register like data. Held to the core clock edge, its own
+  # insertion delay stays within one core period.
+  set_output_delay {*}$outside -max 0.0 [get_ports {clkout_adc clkout_ld clkout_host}]
+  set_output_delay {*}$outside -min 0.0 [get_ports {clkout_adc clkout_ld clkout_host}]
+
+  # INTERFACE MULTICYCLE PATHS
+  # Input registers load on phase_enable[2], three core cycles after the forwarded clock rises,
+  # so data launched at that edge has three core cycles to arrive. The hold check stays at the
+  # launch edge itself.
+  set capture_pins [register_pins [get_fanout -from $capture_ports -endpoints_only -flat] D]
+  set_multicycle_path -setup -end 3 -from $capture_ports -to $capture_pins
+  set_multicycle_path -hold -end 2 -from $capture_ports -to $capture_pins
+
+  # Output registers load on phase_enable[0], one core cycle after the forwarded clock rises, so
+  # their data has three core cycles before the next rising edge, and the hold check is against
+  # the rising edge one core cycle before the launch. The testbench asserts in every run that
+  # these outputs change only at that core edge.
+  set launch_pins [register_pins [get_fanin -to $launch_ports -startpoints_only -flat] CLK]
+  set_multicycle_path -setup -start 3 -from $launch_pins -to $launch_ports
+  set_multicycle_path -hold -start 3 -from $launch_pins -to $launch_ports
+
+  # RESET
+  # rst_n is asynchronous. It is bounded to one core period on the way to every reset pin, and
+  # its release is synchronized on chip, so it has no hold check.
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+
+  # The SPI flops have no reset synchronizer. The interface holds spi_csn high for at least
+  # 100 ns after rst_n rises and spi_sck then waits another 25 ns, so their release is bounded
+  # to one SPI period instead of one core period.
+  set_max_delay $spi_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core.u_spi_shifter.*/RESET_B}]
+
+  # CLOCK DOMAIN CROSSINGS
+  # Gray pointers, toggles and resets between clk_core and the read-channel and SPI clocks pass
+  # two-flop synchronizers. Each crossing is bounded to one core period so that no Gray bit
+  # overtakes another, and has no hold check.
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks rc_clk] -to [get_clocks clk_core]   ;# FIFO write pointer, status
+  set_false_path -hold -from [get_clocks rc_clk] -to [get_clocks clk_core]                               ;# synchronized
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rc_clk]   ;# FIFO read pointer, read reset
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rc_clk]                               ;# synchronized
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk_core]  ;# request toggle, hold register
+  set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk_core]                              ;# synchronized
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks spi_sck]  ;# read word for spi_miso
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sck]                              ;# synchronized
 }
-
-# WOBBLE ADC
-set outside [at_mean_arrival clkout_adc]
-set_input_delay {*}$outside -max [expr {0.5 * $interface_period}] [get_ports {wb_data[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {wb_data[*]}]
-
-# HOST WRITE WORDS
-# wr_ready is launched like the sector stream, at 45%.
-set outside [at_mean_arrival clkout_host]
-set_input_delay {*}$outside -max [expr {0.5 * $interface_period}] [get_ports {wr_data[*] wr_valid}]
-set_input_delay {*}$outside -min 0.0 [get_ports {wr_data[*] wr_valid}]
-set_output_delay {*}$outside -max [expr {0.45 * $interface_period}] [get_ports wr_ready]
-set_output_delay {*}$outside -min 0.0 [get_ports wr_ready]
-
-# SECTOR STREAM
-# so_ready is captured like the write words, at 50%.
-set_input_delay {*}$outside -max [expr {0.5 * $interface_period}] [get_ports so_ready]
-set_input_delay {*}$outside -min 0.0 [get_ports so_ready]
-set_output_delay {*}$outside -max [expr {0.45 * $interface_period}] [get_ports {so_data[*] so_valid}]
-set_output_delay {*}$outside -min 0.0 [get_ports {so_data[*] so_valid}]
-
-# LASER DRIVER
-set outside [at_mean_arrival clkout_ld]
-set_output_delay {*}$outside -max [expr {0.45 * $interface_period}] [get_ports {ld_code[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {ld_code[*]}]
-
-# READ CHANNEL
-# Budgets on the clock pads' own clocks count from the edge at the clock pin.
-set outside [list -clock rc_clk]
-set_input_delay {*}$outside -max [expr {0.4 * $rc_period}] [get_ports {rc_data[*] rc_valid rc_sync}]
-set_input_delay {*}$outside -min 0.0 [get_ports {rc_data[*] rc_valid rc_sync}]
-
-# SPI
-# spi_miso is launched on a rising edge and sampled by the host on the next one, at 40%.
-set outside [list -clock spi_sck]
-set_input_delay {*}$outside -max [expr {0.4 * $spi_period}] [get_ports {spi_csn spi_mosi}]
-set_input_delay {*}$outside -min 0.0 [get_ports {spi_csn spi_mosi}]
-set_output_delay {*}$outside -max [expr {0.4 * $spi_period}] [get_ports spi_miso]
-set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
-
-# CLOCK, RESET AND TEST PORTS
-# Static in these modes, but constrained at 40% of the core clock so that no port goes
-# unchecked. The scan outputs carry the last flop of each chain.
-set outside [list -clock clk_core]
-set static_inputs [get_ports {rst_n test_mode scan_en scan_in[*]}]
-set_input_delay {*}$outside -max [expr {0.4 * $core_period}] $static_inputs
-set_input_delay {*}$outside -min 0.0 $static_inputs
-set_output_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
-# The tester strobes scan_out only in shift, which has its own budget above. In these modes
-# the pins carry no data, so only their hold check is kept.
-set_false_path -setup -to [get_ports {scan_out[*]}]
-
-# FORWARDED CLOCK PINS
-# Each forwarded clock leaves its register like data. Held to the core clock edge, its own
-# insertion delay stays within one core period.
-set_output_delay {*}$outside -max 0.0 [get_ports {clkout_adc clkout_ld clkout_host}]
-set_output_delay {*}$outside -min 0.0 [get_ports {clkout_adc clkout_ld clkout_host}]
-
-# INTERFACE MULTICYCLE PATHS
-# Input registers load on phase_enable[2], three core cycles after the forwarded clock rises,
-# so data launched at that edge has three core cycles to arrive. The hold check stays at the
-# launch edge itself.
-set capture_pins [register_pins [get_fanout -from $capture_ports -endpoints_only -flat] D]
-set_multicycle_path -setup -end 3 -from $capture_ports -to $capture_pins
-set_multicycle_path -hold -end 2 -from $capture_ports -to $capture_pins
-
-# Output registers load on phase_enable[0], one core cycle after the forwarded clock rises, so
-# their data has three core cycles before the next rising edge, and the hold check is against
-# the rising edge one core cycle before the launch. The testbench asserts in every run that
-# these outputs change only at that core edge.
-set launch_pins [register_pins [get_fanin -to $launch_ports -startpoints_only -flat] CLK]
-set_multicycle_path -setup -start 3 -from $launch_pins -to $launch_ports
-set_multicycle_path -hold -start 3 -from $launch_pins -to $launch_ports
-
-# RESET
-# rst_n is asynchronous. It is bounded to one core period on the way to every reset pin, and
-# its release is synchronized on chip, so it has no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-
-# The SPI flops have no reset synchronizer. The interface holds spi_csn high for at least
-# 100 ns after rst_n rises and spi_sck then waits another 25 ns, so their release is bounded
-# to one SPI period instead of one core period.
-set_max_delay $spi_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core.u_spi_shifter.*/RESET_B}]
-
-# CLOCK DOMAIN CROSSINGS
-# Gray pointers, toggles and resets between clk_core and the read-channel and SPI clocks pass
-# two-flop synchronizers. Each crossing is bounded to one core period so that no Gray bit
-# overtakes another, and has no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks rc_clk] -to [get_clocks clk_core]   ;# FIFO write pointer, status
-set_false_path -hold -from [get_clocks rc_clk] -to [get_clocks clk_core]                               ;# synchronized
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rc_clk]   ;# FIFO read pointer, read reset
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rc_clk]                               ;# synchronized
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks clk_core]  ;# request toggle, hold register
-set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk_core]                              ;# synchronized
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks spi_sck]  ;# read word for spi_miso
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sck]                              ;# synchronized

@@ -6,9 +6,15 @@ set failures {}
 # CONSTRAINTS
 # One mode a session. A warning while the SDC is read means that a name matched nothing.
 set check_mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
-# The body runs in a scope of its own, so the mode is passed in, and an error inside it shows
-# only as missing clocks.
-with_output_to_variable messages [list read_constraints $check_mode]
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc_file $::env(CHECK_SDC)
+}
+# The body runs in a scope of its own, so the mode is passed in. An error inside it does not
+# stop the script but comes back as the command's result.
+set result [with_output_to_variable messages [list read_constraints $check_mode]]
+if {[string match *Error* $result]} {
+  lappend failures "$check_mode: reading the SDC stopped: $result"
+}
 if {![llength [all_clocks]]} {
   lappend failures "$check_mode: the SDC defined no clock\n$messages"
 }

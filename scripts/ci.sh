@@ -34,6 +34,7 @@ step "signoff function" signoff_step build/ci/function --only "${CI_FUNCTION_CHE
 step "flow to global placement" make ci-flow
 step "signoff early" signoff_step build/ci/early --early build/bolus_chip/3_2_scan_stitch.odb -j "${CI_CORES:-12}"
 step "floorplan check on a bad input" make test-check-floorplan
+step "constraint check on an SDC that stops" make test-ci-checks
 step "four-state reset check on the synthesized netlist" make four-state
 step "four-state check on a run without reset" make test-four-state
 step "current density check on good and bad inputs" make test-current-density

@@ -1,0 +1,2 @@
+source constraints/bolus_chip.sdc
+return
