@@ -101,8 +101,11 @@ first review and R2-1 to R2-5 from the second.
        nearly clear; what is left is a hot spot in the spine at the height
        of the middle channels. A spine widened to 593 um and routability
        placement gave 1,923 and 2,019, so the band stays. The detailed
-       router took the 2,063 route to 15 shorts (first_full_pass.rst). Open
-       until a global route has no overflow.
+       router took the 2,063 route to 15 shorts (first_full_pass.rst). The
+       overflow there was vertical, and with 70% of Metal2 and 95% of Metal4
+       kept in the spine it fell to 343 on the second pass, at the west
+       column's channel mouth, which routed to 10 shorts
+       (second_pass.rst). Open until a global route has no overflow.
    * - DR-9
      - March C- on all ten SRAMs at once draws about 107 mW in the macros,
        and the macro-field drop would be near 3%.

@@ -72,3 +72,11 @@ corner. Area is the placed standard-cell area with the ten SRAMs.
      - 2,063
      - 15 router shorts
      - 4,336,196 (55%)
+   * - `second_pass <second_pass.rst>`_ (lockup latches, clock gate copies, spine tracks)
+     - GDS and sign-off without the decks, no ECO
+     - -5.05 (sign-off, extracted)
+     - 397 endpoints miss, 372.8 in all (setup, sign-off)
+     - -2.76 (shift, at ``wb_data``, sign-off)
+     - 343
+     - 10 router shorts
+     - 4,381,720 (56%)

@@ -147,23 +147,33 @@ Decks
 -----
 
 ``signoff run --only lvs`` took 98 minutes and passes 24 of its 25 items. The one failure is
-the Metal5 short of the routing check (VDD, VSS and net ``_169012_``). ``--only drc`` had not
-finished after two and a half hours, because the density deck's fill rules take about 12
-minutes each at this die size. The decks that had ended found:
+the Metal5 short of the routing check (VDD, VSS and net ``_169012_``).
+
+``signoff run --only drc`` was run again on the same GDS and ended after 12,046 s (3 h 21
+min). The front-end extra deck, which runs flat in one thread, took the whole time, and the
+other decks had ended after 1 h 30 min.
+3 of its 10 items pass. Every failure is a density rule:
 
 .. list-table::
    :header-rows: 1
 
    * - deck
      - markers
-   * - back end
-     - 1,047 Pad.fR (563 on Metal2, 92 to 116 on each of Metal3 to TopMetal2): metal fill too
-       close to the pads
    * - density
-     - 42 fill rules (M2Fil.h 14, M5Fil.h 13, M3Fil.h 5, M1Fil.h 4, M4Fil.h 4, AFil.g 1) and
-       one M2.j
-   * - front end, wells, extra decks 1 to 5
+     - AFil.g (global Activ 32.3% against 35%), M2.j (global Metal2 33.3% against 35%), and
+       45 windows of 800 um under 25% on one layer (M2Fil.h 14, M5Fil.h 13, M3Fil.h 5,
+       M1Fil.h 4, M4Fil.h 4), for example Metal2 at 19.0% over (1600, 2400) to
+       (2400, 3200) um
+   * - back end
+     - 1,047 Pad.fR, where a bond pad meets its I/O cell; sign-off notes these and does not
+       count them
+   * - front end, wells, extra decks 0 to 5
      - none
+
+The flow fills metal with the kit's filler and leaves Activ out, because the kit's Activ fill
+had not ended after 27 minutes at this size. The windows that miss lie over the SRAM columns
+and the spine, where the fill outside the macros has to carry the window. An own fill in tiles
+is the next step.
 
 Record
 ------
@@ -173,5 +183,5 @@ configuration and constraints of commit 99d019c, all checks but the decks (``--r
 minutes). It is the reference for the record check until the next full run.
 
 Not done in this pass: antenna repair, the shift-mode hold misses (scan paths between clock
-branches), clock-pin slew after routing, a DRC run to its end, and the ``rtl`` register
+branches), clock-pin slew after routing, the density fill, and the ``rtl`` register
 differences.
