@@ -2,11 +2,11 @@
 
 Bolus-ODC is the wobble, write-strategy and ECC controller chip of an archival DVD+R/+RW drive. It locks a digital PLL to the disc's wobble, decodes ADIP addresses, turns host channel words into laser multi-pulse codes timed against the wobble, and corrects read data with the DVD product code (PI RS(182,172) on rows, PO RS(208,192) on columns with PI failures as erasures) before descrambling, checking the EDC and streaming whole sectors to the host. It is built flat in IHP SG13G2 at 106 MHz, with ten 1024x64 SRAMs as two ping-pong ECC buffers and a 92-pad ring.
 
-The design is **not signed off**. The RTL is frozen at commit a776126. The whole flow has run to a filled GDS with seal ring, and the sign-off command has judged it in every mode and corner (runs/first_full_pass.rst). Timing, the clock tree, antennas, the router's shorts, current density and the decks are still open (see Status).
+The design is **not signed off**. The RTL is frozen at commit a776126. The whole flow has run to a filled GDS with seal ring twice, and the sign-off command has judged both in every mode and corner (runs/first_full_pass.rst, runs/second_pass.rst). Timing, clock-pin slew, antennas, the router's shorts, current density and the density fill are still open (see Status).
 
-![routed layout of the first full pass](runs/layout.png)
+![routed layout of the second pass](runs/layout.png)
 
-The filled GDS of runs/first_full_pass.rst, Metal2 to Metal5 (drawn by flow/picture.py): the ten SRAMs in two columns, the spine between them, the north and south bands and the pad ring.
+The filled GDS of runs/second_pass.rst, Metal2 to Metal5 (drawn by flow/picture.py): the ten SRAMs in two columns, the spine between them, the north and south bands and the pad ring.
 
 ## Targets and measured results
 
@@ -14,17 +14,17 @@ The filled GDS of runs/first_full_pass.rst, Metal2 to Metal5 (drawn by flow/pict
 |---|---|---|---|
 | clk_core at slow_1p08V_125C, placed | WNS no worse than -0.47 ns at placement | WNS -0.136 ns, TNS -0.176 ns | runs/port_registers.rst |
 | clk_core after the clock tree | WNS >= 0 | WNS -0.187 ns, TNS -0.280 ns (placement parasitics) | runs/port_registers.rst |
-| clk_core at slow_1p08V_125C, signed off | WNS >= 0 after routing, every mode | -10.2 ns setup, -1.97 ns hold on the first tree's routed database (missed) | runs/first_full_pass.rst |
-| hold at fast_1p32V_m40C | >= 0 | +0.070 ns after the tree (placement parasitics); -1.19 ns signed off on the first tree | runs/port_registers.rst, runs/first_full_pass.rst |
-| skew at port registers | 300 ps to the forwarded-clock register (own script), 500 ps to the mean arrival of the clock's registers (sign-off) | 293 ps after the tree (`make port-skew`); on the first tree's routed database 457 ps by the script and 1.78 ns by sign-off (missed) | runs/port_registers.rst, runs/first_full_pass.rst |
+| clk_core at slow_1p08V_125C, signed off | WNS >= 0 after routing, every mode | -5.05 ns setup on the second pass's routed database, no ECO yet (missed; -10.2 ns on the first) | runs/second_pass.rst |
+| hold at fast_1p32V_m40C | >= 0 | -0.49 ns in func and -1.27 ns in shift signed off on the second pass (missed) | runs/second_pass.rst |
+| skew at port registers | 300 ps to the forwarded-clock register (own script), 500 ps to the mean arrival of the clock's registers (sign-off) | second pass: every sign-off port-register item passes; the own script reads 978 ps, because the forwarded-clock registers are not behind gate copies (missed) | runs/second_pass.rst |
 | PO sweep, worst-case correctable block | <= 4,784 cycles | 4,784 cycles | bench run workload |
 | block latency, last byte in to last user byte out | <= 200,000 cycles | 136,059 cycles | bench run workload |
 | wobble sample register to laser-code register | <= 8 cycles | 6 cycles | bench run latency |
-| starting utilization | 52% | 53% placed, 55.2% on the first full pass's final database (cells and macros over the core, fill left out) | runs/placement_rework.rst, `make utilization` |
+| starting utilization | 52% | 53% placed, 55.8% on the second pass's final database (cells and macros over the core, fill left out) | runs/second_pass.rst, `make utilization` |
 | static IR drop at 1.25 times peak power | 2% per rail (1.6% at the workload) | 0.78% (9.4 mV) in the decode phase | runs/first_full_pass.rst |
 | supply current density at that power | < 70% of the LEF DC limit | 12 of 1,478,626 shapes over, all Metal1 at 0.16 um inside cells, worst 1.20 (missed) | `make current-density`, runs/first_full_pass.rst |
-| power | reported | 138.3 mW in the decode phase, 53.3 mW over the 40,000-cycle window, 50.7 mW in MBIST | runs/first_full_pass.rst |
-| scan chains | 4, balanced within one flop | 4 chains of 2,677 flops; a pattern with 0 and 1 through all 30 synchronizer stages passes every chain of the first full pass's final netlist (256 s) | `make scan-shift`, runs/first_full_pass.rst |
+| power | reported | 138.3 mW in the decode phase, 53.3 mW over the 40,000-cycle window, 50.7 mW in MBIST (first full pass); 144.7 mW in the decode phase on the second pass | runs/first_full_pass.rst, runs/second_pass.rst |
+| scan chains | 4, balanced within one flop | 4 chains of 2,677 and 2,678 flops with 8 lockup latches; a pattern with 0 and 1 through all 30 synchronizer stages passes every chain of the second pass's final netlist (328 s) | `make scan-shift`, runs/second_pass.rst |
 | no control output unknown after reset | none | none after reset, on the synthesized netlist and on the first full pass's final netlist | `make four-state` |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | CI |
 | coverage | 90% lines and branches | 97.9% lines, 96.6% branches | CI |
@@ -44,9 +44,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/bolus_chip.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check, the four-state reset check on the synthesized netlist, and each own check once on a bad input that it must reject.
+It runs `signoff run signoff/bolus_chip.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check (which also fails a chain crossing between clock trees without a lockup latch), the constraint check on an SDC that stops part way, the four-state reset check on the synthesized netlist, and each own check once on a bad input that it must reject.
 
-Flow targets: `make synth`, `make place`, `make cts`, `make route`, `make gds`, and `make trial-timing BUILD=<folder>` for judging an RTL change at global placement. `make signoff` rebuilds everything from a clean checkout to the filled GDS, runs `signoff run signoff/bolus_chip.toml --record` and then the own checks on the final database. At this die size the DRC decks alone take over two and a half hours, so while working we run the sign-off in groups with `--only` and an `--out` of their own. Own checks: `make scan-shift`, `make four-state`, `make current-density`, `make utilization`, `make port-skew`, each with a `test-` target on a bad input. Make `build/` a link to a cache folder before a long run.
+Flow targets: `make synth`, `make place`, `make cts`, `make route`, `make gds`, and `make trial-timing BUILD=<folder>` for judging an RTL change at global placement. `make signoff` rebuilds everything from a clean checkout to the filled GDS, runs `signoff run signoff/bolus_chip.toml --record` and then the own checks on the final database. At this die size the DRC decks alone take 3 h 21 min, so while working we run the sign-off in groups with `--only` and an `--out` of their own. Own checks: `make scan-shift`, `make four-state`, `make current-density`, `make utilization`, `make port-skew`, each with a `test-` target on a bad input. Make `build/` a link to a cache folder before a long run.
 
 ## Layout of the repository
 
@@ -65,18 +65,17 @@ Flow targets: `make synth`, `make place`, `make cts`, `make route`, `make gds`, 
 
 ## Status
 
-Closed: the full-size RTL of every unit, pipelined for 106 MHz, the reference model and top testbench with mutants and coverage in CI, the constraints by mode, five planted project faults, and the flow from synthesis through placement, the clock tree, global and detailed routing, antenna repair, fill cells, GDS with seal ring and metal fill, and `make signoff`. On the first routed database, sign-off passes gatesim, equiv, size, structure, crossings, placement, macros, grid, power, ir, corners, parasitics and exceptions.
+Closed: the full-size RTL of every unit, pipelined for 106 MHz, the reference model and top testbench with mutants and coverage in CI, the constraints by mode, five planted project faults, and the flow from synthesis through placement, the clock tree, global and detailed routing, antenna repair, fill cells, GDS with seal ring and metal fill, and `make signoff`. On the second routed database, sign-off passes gatesim, equiv, size, structure (with the 8 lockup latches listed), crossings, placement, macros, grid, power, ir, corners, parasitics, sdc, constrained and exceptions. Scan has lockup latches where a chain passes between clock trees.
 
 Open (signoff/pending has a row, with its figure and cause, for each sign-off check among them):
-- **Timing after routing.** Long routes around the macro rows load weak cells (a `nand4_1` at 6.4 ns after global route, -10.2 ns setup signed off), and hold misses at the SRAM data inputs (-0.76 ns at slow), at `ld_code` (fixed in the SDC since) and in shift between gated branches (-1.21 ns). No ECO on the routed database has been run yet (runs/first_full_pass.rst).
-- **Clock tree.** The gated branches are not balanced against each other (3.37 ns on clk_core, runs/port_registers.rst). Sign-off holds the port registers to the mean arrival of all the clock's registers, which the PO corrector's 5,406 sinks at 5.3 ns pull to 4.27 ns, so the port registers at 2.3 to 3.4 ns miss its 0.5 ns by up to 1.78 ns. 24 clock pins are over 150 ps of slew after routing.
-- **Electrical.** Slew and capacitance misses on long routes. The flow now splits tie cells and clock loads over eight and adds a 20% margin before the global route; this has not been signed off yet.
-- **Routing.** The global route still overflows (2,019) in the spine at the height of the middle channels (runs/global_route.rst, DR-8). The detailed router leaves shorts on Metal5 where signal nets jog across the macro grid's straps (15 on the first database), which is also the one LVS failure.
-- **Antennas.** One round of repair leaves 30 nets.
-- **Decks.** LVS of the first database passes every item but the Metal5 short (98 minutes). DRC had not finished when this was written: the density deck's fill rules take about 12 minutes each at this die size.
-- **rtl.** The final netlist differs from the RTL in 1,493 of 10,848 registers by sign-off's comparison, while equiv against the synthesized netlist passes. The cause is not found yet.
-- **Current density.** 12 Metal1 shapes of 0.16 um inside small cells are over the bar (see the targets).
-- **Scan.** No lockup latches yet where a chain crosses clock branches, so shift-mode hold between gated branches rests on hold repair, which the first full pass did not have.
+- **Timing after routing.** On the second pass setup misses by 5.05 ns at slow (an `xnor2_1` on a long net in the ECC buffer's slot compare), hold by 0.81 ns in func at a scan-data pin and by 2.76 ns in shift at `wb_data`, whose tester budget counts from the clock pin. A draft ECO stage on the first full pass repaired setup to about -0.7 ns before routing, but its incremental route did not converge (8,000 to 9,000 violations after two hours), so it is not in the flow (runs/second_pass.rst).
+- **Clock tree.** With every clock gate over 64 registers copied, sign-off's port-register items pass. 78 clock pins are over 150 ps of slew at typical. The own port-skew script reads 978 ps, because the forwarded-clock registers sit on the ungated tree at 2.8 ns and the interface registers behind gate copies at 3.3 to 4.0 ns; delaying the three forwarded-clock registers is the next step.
+- **Electrical.** 258 slew and 95 capacitance misses at slow on the second pass.
+- **Routing.** The spine now keeps more vertical tracks, and the global route's overflow fell from 2,019 to 343, now at the west column's channel mouth (DR-8). The detailed router leaves 10 Metal5 shorts where signal nets cross the macro grid's straps, which LVS also sees.
+- **Antennas.** 115 nets after routing on the second pass.
+- **Decks.** DRC of the first full pass ran to its end in 3 h 21 min: only the density rules fail (global Activ and Metal2 under 35%, 45 windows of 800 um under 25% over the SRAM columns), because the kit's filler leaves Activ out at this size. LVS of that pass passes every item but the Metal5 short. The second pass has no DRC or LVS run.
+- **rtl.** Sign-off's comparison drops all its merged-register matches when one recoded state machine contradicts itself. Synthesis recodes the PO key equation's state one-hot and merges one bit with an equal register, which sets this off. Keeping that machine's binary encoding proved every register on a trial synthesis and is not yet in the flow. This stands as a `tool:` row. Until it is cleared, sign-off's equiv (final netlist against the synthesized one) and gatesim stand in, and both pass on the second pass.
+- **Current density.** 12 Metal1 shapes of 0.16 um inside small cells are over the bar on the first full pass (see the targets).
 - **Hand-off views.** The flow writes the GDS, an abstract LEF, the netlist and the SDC, but no Liberty or SPEF yet.
 - The synthesized design has 86,478 logic cells against the planned 32,000, mostly in the PO decoder (runs/sizing.rst).
 - A read-path soft reset can let one sector-stream byte that was launched before it transfer at the next clkout_host edge. The write path sequences its reset to avoid this, the read path does not yet (found by reading the RTL, not by a test).
