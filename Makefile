@@ -195,7 +195,7 @@ trial-timing: $(BUILD)/3_1_global_place.odb
 IR ?= build/signoff/$(DESIGN)/ir
 ODB ?= $(BUILD)/final.odb
 TECH_LEF := $(KIT)/lef/sg13g2_tech.lef
-.PHONY: current-density test-current-density utilization port-skew test-port-skew
+.PHONY: current-density test-current-density ir-map test-ir-map utilization port-skew test-port-skew
 
 current-density:
 	python3 scripts/current_density.py $(IR) $(TECH_LEF) --odb $(ODB)
@@ -212,6 +212,22 @@ test-current-density:
 	  echo "$$output" | grep "FAIL.*$$expected" || { echo "current_density.py missed: $$expected"; exit 1; }; \
 	done
 	@echo "current_density.py: good passes, bad cases fail"
+
+# Drop per rail at 1.25 times the run's power, with a picture of the drop over the die.
+IR_MAP ?= $(BUILD)/ir_drop.png
+ir-map:
+	@mkdir -p $(dir $(IR_MAP))
+	python3 scripts/ir_map.py $(IR) --png $(IR_MAP)
+
+test-ir-map:
+	python3 scripts/ir_map.py tests/cases/ir_map_good
+	for case in high:"worst scaled drop 2.604%" unparsed:"unparsed line" missing:"no VSS.voltage.csv"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  output=$$(python3 scripts/ir_map.py tests/cases/ir_map_$$name) && \
+	    { echo "ir_map.py passed the $$name case"; exit 1; }; \
+	  echo "$$output" | grep "FAIL.*$$expected" || { echo "ir_map.py missed: $$expected"; exit 1; }; \
+	done
+	@echo "ir_map.py: good passes, bad cases fail"
 
 utilization:
 	@mkdir -p $(BUILD)
@@ -272,6 +288,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) scan-shift NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) four-state FOUR_STATE_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) current-density || status=1; \
+	$(MAKE) ir-map || status=1; \
 	$(MAKE) utilization || status=1; \
 	$(MAKE) port-skew || status=1; \
 	exit $$status
