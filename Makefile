@@ -33,7 +33,7 @@ build/kit/$(SRAM)_%.lib: $(KIT)/lib/$(SRAM)_%.lib
 # SYNTHESIS
 synth: $(BUILD)/synth.v
 
-$(BUILD)/synth.v: $(call stamp,$(RTL) flow/synth.tcl flow/abc.script flow/settings/design.tcl flow/settings/synth.tcl) $(SRAM_LIBS)
+$(BUILD)/synth.v: $(call stamp,$(RTL) flow/synth.tcl flow/synth_map.tcl flow/abc.script flow/settings/design.tcl flow/settings/synth.tcl) $(SRAM_LIBS)
 	@mkdir -p $(@D)
 	yosys -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
 	@grep "LOGIC CELLS" $(BUILD)/synth.log
