@@ -11,6 +11,12 @@ power_run = "test=workload"
 power_from = "decode_start_ns"
 power_to = "decode_end_ns"
 
+# DECKS
+# The extra rules run flat in one thread and took 3 h 21 min of the first full pass's drc,
+# with no marker. A release over 10,000 cells leaves them out, and so does this run.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/bolus_chip/synth.v"
 odb = "build/bolus_chip/final.odb"
