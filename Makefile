@@ -121,7 +121,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_1_grt.odb $(call stamp,flow/mode_timing.tcl)
 	  TIMING_MODE=$$mode TIMING_FROM=5_1_grt $(OPENROAD) -log $(BUILD)/5_1_4_$$mode.log flow/mode_timing.tcl \
 	    > /dev/null || exit 1; \
 	done
-	@grep -hE "^(ENTRY|HOLD) " $(BUILD)/5_1_2_mbist.log $(BUILD)/5_1_3_shift.log $(BUILD)/5_1_4_*.log
+	@grep -hE "^(ENTRY|REPAIRED) " $(BUILD)/5_1_2_mbist.log $(BUILD)/5_1_3_shift.log $(BUILD)/5_1_4_*.log
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(call stamp,flow/detail_route.tcl flow/settings/route.tcl)
 	$(OPENROAD_ROUTE) -log $(BUILD)/5_2_route.log flow/detail_route.tcl > /dev/null

@@ -27,11 +27,16 @@ if {[info exists ::env(TIMING_SPEF)]} {
   print_mode_slack ENTRY $mode
 }
 
-# HOLD REPAIR ON GLOBAL ROUTES
+# REPAIR ON GLOBAL ROUTES
 # The routes come from the database, and only the nets that the repair changes are rerouted.
 # The router has no overflow count for routes that it has not made itself, so the stage's
 # overflow is the func session's.
 if {[info exists ::env(TIMING_TO)]} {
+  # Setup of the BIST ports is timed only in mbist, where the select registers choose them.
+  if {$mode eq "mbist"} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
+  }
+
   # Shift leaves the tester's inputs out, for the reason given at tester_inputs.
   if {$mode eq "shift"} {
     set_false_path -hold -from [tester_inputs]
@@ -44,7 +49,7 @@ if {[info exists ::env(TIMING_TO)]} {
   detailed_placement
   end_reroute $build_dir/5_1_congestion.rpt
   estimate_parasitics -global_routing
-  print_mode_slack HOLD $mode
+  print_mode_slack REPAIRED $mode
   check_placement -verbose
   write_checkpoint $::env(TIMING_TO)
 }
