@@ -943,8 +943,8 @@ Resets at the ports
        the path is in reset. Read bytes are dropped, and after release the
        next ``rc_sync`` starts a block, whose sector 0 is the next byte the
        stream sends. STATUS bits 0, 1 and 12, overrun, BLOCK_SEQUENCE,
-       EDC_FAIL, PO_FAILED, PI_ERASURES, DROPPED_BLOCKS and FIFO_DROPPED are
-       cleared.
+       EDC_FAIL, PO_FAILED, PI_ERASURES, DROPPED_BLOCKS, PO_SWEEP_CYCLES and
+       FIFO_DROPPED are cleared.
    * - write path
      - ``wr_ready`` falls at its next launch phase. The reset asserts at the
        following ``clkout_host`` rising edge, 5 to 8 core cycles after the
