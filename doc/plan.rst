@@ -1068,15 +1068,18 @@ Sizes
 ~~~~~
 
 We size the grid for static drop and then check current density on it. The
-decode phase of the third pass draws 104.7 mW in the core and SRAMs, which
-is 87 mA a net at 1.2 V and 109 mA at 1.25 times.
+grid was sized on the third pass, whose decode phase drew 104.7 mW, which is
+87 mA a net at 1.2 V and 109 mA at 1.25 times. Release 1.0 draws 97.3 mW in
+the same window, 12.8 mW of it in the pad cells (81 mA a net at 1.2 V, all
+charged to the core grid).
 
 - Each pad carries about 18 mA of that at 1.25 times, and the 8 um ring can
   carry 84 mA (TopMetal1) and 90 mA (TopMetal2) at 70% of its DC limit.
 - A TopMetal1 strap feeds a column 60 um wide, about 2.4 mA at 1.25 times
   against 42 mA at 70% of its limit. Width and pitch are set by drop. The
   grid keeps the static drop at 0.64% of VDD and 0.57% of VSS on the third
-  pass, against the limit of 1.6%.
+  pass and at 0.49% and 0.47% on release 1.0 (0.61% at 1.25 times), against
+  the limit of 1.6% at the workload's power.
 - The pitch is kept at 60 um because every via stack blocks Metal2 to Metal4
   for the strap's width, every 7.56 um along it. The two nets' stacks take
   about 15% of the vertical tracks.

@@ -104,3 +104,12 @@ corner. Area is the placed standard-cell area with the ten SRAMs.
      - 30
      - 0
      - 4,224,274 (56%)
+   * - `release_1_0 <release_1_0.rst>`_ (commit 757ea93, ``make signoff`` from a clean clone)
+     - filled GDS and full sign-off with the decks; SIGNOFF FAIL (clocks), open slack,
+       electrical, goals
+     - -0.236 in func and mbist (sign-off, extracted)
+     - 9 endpoints miss in func, 0.936 in all (setup, sign-off)
+     - +0.066 (mbist and shift, fast, sign-off)
+     - 69
+     - 0 router violations, DRC and LVS pass
+     - 54.8% (``make utilization``)

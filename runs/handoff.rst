@@ -1,13 +1,13 @@
-Hand-off views of the final database
-====================================
+Hand-off views of the release database
+======================================
 
-We built the hand-off views from the routed and finished database of the run record "Third
-pass: 4 PO lanes" (RTL of commit 2e87bb5), that is ``final.odb``, ``final.def`` and
-``final.v`` as ``flow/finish.tcl`` wrote them. They were copied into a build folder of their
-own, and ``make handoff`` rebuilt the seal ring and the unfilled and filled GDS from them
-before it wrote the other views with ``flow/handoff.tcl``. Every view was then read back once
-by the tool that uses it. The target passed in 28 minutes on four threads: 11.5 minutes of GDS
-and fill, 11 minutes for the ten writing sessions and 6 minutes of read-backs.
+We built the hand-off views from the release run's database (release 1.0, commit 757ea93,
+runs/release_1_0.rst): ``make handoff`` in the same clean checkout, with its empty HOME, after
+``make signoff`` had built ``final.odb``, ``final.def``, ``final.v`` and the filled
+``final.gds``. The target wrote every view with ``flow/handoff.tcl`` and read each back once
+by the tool that uses it. It passed in 12 minutes 27 s on four threads (2026-12-24, 08:13 to
+08:26 UTC), while the sign-off's decks ran beside it. The GDS was not rebuilt, since make found
+it up to date.
 
 Views
 -----
@@ -25,7 +25,7 @@ CORNER is one of slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C.
    * - GDS, ``final.gds``
      - the Makefile's ``final.gds`` rule: kit seal ring, Metal1 to TopMetal2 fill
      - KLayout, ``flow/handoff_gds.py``
-     - one top cell ``bolus_chip``, 265 cells, 55 layers, 3454 by 3454 um, seal ring and fill
+     - one top cell ``bolus_chip``, 283 cells, 57 layers, 3455 by 3455 um, seal ring and fill
        on all seven metals
    * - abstract, ``bolus_chip.lef``
      - ``write_abstract_lef``
@@ -35,15 +35,15 @@ CORNER is one of slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C.
    * - netlist, ``bolus_chip.v``
      - ``write_verilog`` without the fill cells
      - the same session
-     - 99,723 instances, 98,761 nets, 10 SRAMs
+     - 99,286 instances, 98,919 nets, 10 SRAMs
    * - netlist with supplies, ``bolus_chip_pg.v``
      - ``write_verilog -include_pwr_gnd``
      - the same session
-     - 412,368 instances (fill cells included), 10 SRAMs
+     - 414,753 instances (fill cells included), 10 SRAMs
    * - SPEF, ``spef/bolus_chip_CORNER.spef``
      - ``extract_parasitics``, then ``adjust_rc`` on capacitance
      - OpenSTA with the plain netlist and the corner's Liberty, ``report_checks``
-     - 98,680 nets; 807 drivers without parasitics, none of which loads a cell with timing
+     - 98,838 nets; 77 drivers without parasitics, none of which loads a cell
    * - Liberty model, ``lib/bolus_chip_CORNER.lib``
      - ``write_timing_model`` in func, one corner per session
      - OpenSTA, the model as the one cell of a board netlist, ``report_checks``
@@ -55,10 +55,10 @@ CORNER is one of slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C.
      - the writing session's slacks to 0.1 ps in all nine; the three corners of a mode are
        identical
 
-The plain netlist keeps the 453 antenna diodes, because the SPEF holds their pins, and
-differs from the flow's own ``final.v`` in that alone. The 807 drivers without parasitics are
-the 42 input ports and the 34 output pads, whose nets meet the port at the bond pad, 730 clock
-tree dummy loads and one inverter with nothing on its output.
+The plain netlist keeps the 586 antenna diodes, because the SPEF holds their pins. The 77
+drivers without parasitics load no cell, as the read-back counts; they were not listed one by
+one on this database. On the third pass's database the same count was 807, of which 730 were
+clock tree dummy loads that the constructed tree no longer has.
 
 Corners and parasitics
 ----------------------
@@ -66,11 +66,11 @@ Corners and parasitics
 Each corner was written in a session with only that corner's Liberty loaded (kit cells, pads
 and the flow's SRAM copy). With several corners loaded, the fast model takes the slow
 clock-to-output, so the read-back requires the models to order slow, typical, fast at
-``ld_code[0]`` with 10 pF. It reads 8.933, 5.531 and 3.777 ns.
+``ld_code[0]`` with 10 pF. It reads 8.389, 5.169 and 3.516 ns.
 
 Extraction follows sign-off: the kit's ``IHP_rcx_patterns.rules``, which are nominal, with
 every capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The first net of
-the three SPEFs reads 3.091, 2.760 and 2.428 fF. Each corner is extracted once, in its func
+the three SPEFs reads 34.55, 30.85 and 27.15 fF. Each corner is extracted once, in its func
 session, which takes under two minutes with the extraction, and the shift and mbist sessions
 read that SPEF.
 
@@ -84,16 +84,10 @@ Timing of the views
 -------------------
 
 These are the timer's worst slacks on the views, the same in the writing session and in the
-OpenSTA read-back. They are recorded, not judged, here. Sign-off's own timing on the same
-database (``signoff run ... --only parasitics,slack``, 7 minutes) extracted its parasitics
-(3 of 3 items passed) and reports the same worst setup and hold in all 18 items of mode,
-corner and check, for example:
-
-::
-
-   fail setup/func/slow_1p08V_125C: -3.6477 ns (at least 0), u_core.u_po_corrector.write_valid$_DFFE_PN0P_/Q to u_core.u_po_corrector.write_row[4]$_DFFE_PN0P_/D; 375 of 20663 endpoints miss
-   fail hold/func/typ_1p20V_25C: -0.28559 ns (at least 0), u_core.u_po_corrector.u_po_syndrome.hold[486]$_DFFE_PN0P_/Q to u_core.u_ecc_buffer.u_buf0_ram0.rdata[55]$_DFFE_PN0P_/SCD; 56 of 20640 endpoints miss
-   fail hold/shift/slow_1p08V_125C: -0.74582 ns (at least 0), u_core.u_mbist_controller.bist_address[0]$_DFFE_PN0P_/Q to u_core.u_ecc_buffer.u_buf1_ram4.u_macro/A_BIST_ADDR[0]; 128 of 21446 endpoints miss
+OpenSTA read-back. They are recorded here, not judged. Sign-off's slack group of the release
+run, on its own extraction of the same database, reads the same worst setup at slow,
+-0.236 ns in func and mbist on the read path from ``u_buf0_ram3``'s ``A_DOUT[5]``, and meets
+every hold item.
 
 .. list-table::
    :header-rows: 1
@@ -103,17 +97,17 @@ corner and check, for example:
      - typical setup / hold (ns)
      - fast setup / hold (ns)
    * - func
-     - -3.648 / -0.631
-     - +1.688 / -0.286
-     - +3.791 / -0.137
+     - -0.236 / +0.264
+     - +3.397 / +0.159
+     - +4.099 / +0.075
    * - shift
-     - +14.663 / -0.746
-     - +16.248 / -0.470
-     - +17.130 / -0.303
+     - +15.463 / +0.264
+     - +16.737 / +0.159
+     - +17.439 / +0.066
    * - mbist
-     - -3.648 / -0.746
-     - +1.688 / -0.470
-     - +3.791 / -0.303
+     - -0.236 / +0.264
+     - +3.397 / +0.159
+     - +4.099 / +0.066
 
 
 MBIST on the final netlist
@@ -138,12 +132,11 @@ monitor bound into the bench prints the result registers as the bench reads them
    test mbist: 0 errors, 443127 core cycles
    BENCH PASS
 
-All ten macros pass, and the start and end times are those of the RTL run. The bench is
-that of this commit, which is newer than the netlist's RTL, and its MBIST run passed on the
-netlist both before and after that change. The run takes 2
-minutes 20 s, of which 82 s are Verilator and 10.5 s simulation. ``make test-mbist-final``
+All ten macros pass, and the start and end times are those of the RTL run. This is the
+release run's netlist, simulated in the release checkout after ``make signoff``; the target
+took 1 minute 54 s. ``make test-mbist-final``
 holds bit 0 of ``u_buf1_ram2``'s read data at 1 with a renamed copy of the kit's SRAM model,
-and the run fails as it should:
+and the run fails as it should (2 minutes 17 s on the release netlist):
 
 ::
 
@@ -154,15 +147,17 @@ and the run fails as it should:
 Pinout
 ------
 
-``make pinout`` writes ``doc/pinout.rst`` from the final database in 6 s: 92 pads, 26 west, 19
-north, 31 east and 16 south, each with its bond pad. The supply pads stand where the plan puts
-them, but the flow names them in netlist order, so ``u_pad_e_vdd_0`` sits on the west side and
+``make pinout`` writes ``doc/pinout.rst`` from the release database in 6 s: 92 pads, 26 west,
+19 north, 31 east and 16 south, each with its bond pad. The committed table is that output.
+It differs from the third pass's table in the die (3455 um, one more than before) and in a
+1 um shift of some pads along their side. The supply pads stand where the plan puts them, but
+the flow names them in netlist order, so ``u_pad_e_vdd_0`` sits on the west side and
 ``u_pad_w_vdd_0`` on the south. The table gives the instance names as they are.
 
 Bad inputs
 ----------
 
-``make test-handoff`` (90 s) plants one fault in a copy of each view and expects its
+``make test-handoff`` (87 s, in the release checkout) plants one fault in a copy of each view and expects its
 read-back to fail. All eight were caught:
 
 ::
@@ -170,8 +165,8 @@ read-back to fail. All eight were caught:
    caught gds_unfilled: FAIL no Metal1 fill (8/22)
    caught lef_pin: FAIL abstract has no pin spi_miso
    caught netlist_sram: FAIL netlist holds 9 SRAMs
-   caught spef_net: FAIL net of wire6016/X has no parasitics but loads u_pad_n_spi_miso/c2p
-   caught sdc_period: FAIL slacks differ from the writing session's: HANDOFF func typ_1p20V_25C setup 1.6876 hold -0.2856
+   caught spef_net: FAIL net of wire6058/X has no parasitics but loads u_pad_n_spi_miso/c2p
+   caught sdc_period: FAIL slacks differ from the writing session's: HANDOFF func typ_1p20V_25C setup 3.3972 hold 0.1593
    caught model_arc: FAIL no path through the model to ld_code[0]
    caught model_order: FAIL clock-to-output not slow > typical > fast
    caught pinout_bond: FAIL pad u_pad_n_spi_miso has no bond pad IO_BOND_u_pad_n_spi_miso
@@ -179,13 +174,14 @@ read-back to fail. All eight were caught:
 What was not checked
 --------------------
 
-- The GDS was not run through DRC or LVS here, and the abstract's pins and obstructions were
-  not compared with the GDS. Sign-off's decks cover the GDS.
+- The GDS was not run through DRC or LVS by this target; the release run's sign-off ran both
+  decks on the same ``final.gds`` and passed them (runs/release_1_0.rst). The abstract's pins
+  and obstructions were not compared with the GDS.
 - The models were read only by OpenSTA, and only their clock-to-output order and the presence
   of paths were checked, not their arcs against the full netlist's timing. There is no model
   of shift or mbist.
 - The SPEFs and SDCs were read only by OpenSTA, and the powered netlist only by OpenROAD.
 - The MBIST run used one random start and zero delay. The bench's other runs on the final
   netlist, and runs from other starts, were not made here.
-- The timing of the views misses setup at the slow corner and hold at every corner. That is
-  the design's state on this database, not a fault of the views.
+- The timing of the views misses setup at the slow corner by 0.236 ns. That is the design's
+  state on this database, not a fault of the views.
