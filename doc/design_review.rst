@@ -105,7 +105,10 @@ first review and R2-1 to R2-5 from the second.
        overflow there was vertical, and with 70% of Metal2 and 95% of Metal4
        kept in the spine it fell to 343 on the second pass, at the west
        column's channel mouth, which routed to 10 shorts
-       (second_pass.rst). Open until a global route has no overflow.
+       (second_pass.rst). On release 1.0 the global route ends at an
+       overflow of 69 (63 as routed), and the detailed route still converges
+       to 0 violations with LVS passing (release_1_0.rst). Open until a
+       global route has no overflow.
    * - DR-9
      - March C- on all ten SRAMs at once draws about 107 mW in the macros,
        and the macro-field drop would be near 3%.
@@ -175,7 +178,9 @@ first review and R2-1 to R2-5 from the second.
      - flow run: IR drop and current density on the decode window. The
        drop is 0.78% against 1.6%. Current density fails on 12 Metal1
        shapes of 0.16 um inside small cells, worst 1.20 of the limit
-       (first_full_pass.rst), so this row is open.
+       (first_full_pass.rst). On release 1.0 the drop is 0.49% (0.61% at
+       1.25 times, against 2%) and no shape is over the current density
+       limit, the worst at 0.625 of it on Metal1 (release_1_0.rst). Closed.
    * - R2-4
      - The unit table ran MBIST on all ten macros at once, while the test
        section ran one at a time.
