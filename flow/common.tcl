@@ -86,15 +86,33 @@ proc write_checkpoint {name} {
 }
 
 # The SDC holds scan_en and test_mode by case analysis, which hides their nets from electrical
-# repair. Electrical repair runs with both free, and timing repair with the SDC's own case
-# analysis, except that scan_en stays free so that the scan paths get hold repair. Its own setup
-# paths are not timed here, because it is static in func and mbist and shifts at 20 MHz.
+# repair. Electrical repair runs with both free (and the SRAM select registers, below), and
+# timing repair with the SDC's own case analysis, except that scan_en stays free so that the
+# scan paths get hold repair. Its own setup paths are not timed here, because it is static in
+# func and mbist and shifts at 20 MHz.
 # Nets are split at 1 mm, because global routes around the macro rows came out far longer
 # than the placement estimate (a nand4_1 at 6.4 ns, a reset buffer at 2.9 ns).
 proc repair_electrical {args} {
   unset_case_analysis [get_ports {scan_en test_mode}]
+  free_select_registers
   repair_design -max_wire_length 1000 {*}$args
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+  hold_select_registers
+}
+
+# The SRAM select registers are held by case analysis in func (0) and mbist (1), which hides
+# their nets to A_BIST_EN from electrical repair in both modes: the fourth pass and the clean
+# run of commit 8ff29d2 left 19 slew misses on them at slow, the worst 2.90 ns at A_BIST_EN.
+# Electrical repair runs with them free, and the mode's own value is set again after it.
+proc free_select_registers {} {
+  unset_case_analysis [select_register_outputs]
+}
+
+proc hold_select_registers {} {
+  switch $::env(SIGNOFF_MODE) {
+    func {set_case_analysis 0 [select_register_outputs]}
+    mbist {set_case_analysis 1 [select_register_outputs]}
+  }
 }
 
 proc free_scan_enable {} {

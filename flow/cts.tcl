@@ -696,6 +696,34 @@ foreach pass {1 2} {
   estimate_parasitics -placement
 }
 
+# SRAM CLOCKS
+# The SRAM read paths are the longest in the design: A_CLK to A_DOUT alone is 7.75 ns of the
+# 9.43 ns period at slow, and the clean run of commit 8ff29d2 missed setup by 0.169 ns from
+# u_buf0_ram3's A_DOUT to its rdata registers. Each macro's clock pin is the latest sink of
+# the tree (3.31 to 3.48 ns at slow on placement parasitics, against a register mean of
+# 3.25 ns), while the paths into the macro have more than 3 ns of slack. Each A_CLK is moved
+# from its last-level buf_8 to that buffer's input net, the buf_16 driver's output, which
+# leaves the clock gate in front of it and takes the macro about 0.1 ns earlier at a clock-pin
+# slew of at most 85 ps (a trial on the clock tree of the same run). The head's output itself
+# was tried as well: the clock gate cell then drives the macro pin at up to 533 ps.
+set sram_clocks 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm A_CLK]
+  set leaf [[[$pin getNet] getFirstOutput] getInst]
+  if {![string match clkbuf_last_* [$leaf getName]]} {
+    error "SRAM clock pin of [$inst getName] is driven by [$leaf getName], not a last-level buffer"
+  }
+  set target [[$leaf findITerm A] getNet]
+  $pin disconnect
+  $pin connect $target
+  incr sram_clocks
+  if {![llength [inputs_on [[$leaf getFirstOutput] getNet]]]} {
+    error "last-level buffer [$leaf getName] drives nothing once its SRAM clock pin is moved"
+  }
+}
+puts "SRAM CLOCKS $sram_clocks macro clock pins moved one level up"
+
 # PORT BUDGETS ON THE TREE
 # The SDC is read again once the tree is built, so the port delays count from the mean clock
 # arrival at the interface registers.

@@ -40,8 +40,10 @@ begin_reroute
 # earlier ECO that split long wires put about 600 buffers into the routed spine, and the router
 # did not clear the Metal4 shorts around them.
 unset_case_analysis [get_ports {scan_en test_mode}]
+free_select_registers
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+hold_select_registers
 report_electrical
 
 # SIZING
