@@ -448,11 +448,17 @@ foreach name [dict keys $port_groups] {
 
 # A test clock multiplexer gets a small tree of its own and takes the place of the tree buffer
 # at the depth that puts its heads level with the others. It carries clk_core only in shift.
+# A buf_16 beside the multiplexer drives the wire to its tree: on the release run the
+# sg13g2_mux2_1 of rc_clk drove 308 fF to its tree's top buffer itself, at 1.94 ns of slew and
+# 1.45 ns of delay, which put the rc_capture registers 1.97 ns after the mean clk_core arrival
+# in shift against sign-off's port-skew bar of 1.5 ns.
+set mux_buffers 0
 foreach mux $muxes {
   set net [[$mux findITerm X] getNet]
   set items [heads_on $net]
   set mux_levels [expr {max(1, [tree_levels [llength $items]])}]
-  tree_build [tree_split $items [expr {$mux_levels - 1}] 0] $net 0
+  set output [new_buffer $clock_driver mux_[incr mux_buffers] $net [legal_point [center_of $mux]]]
+  tree_build [tree_split $items [expr {$mux_levels - 1}] 0] $output 0
   set depth [expr {max(0, $levels - $mux_levels - 1)}]
   [$mux findITerm A1] disconnect
   [$mux findITerm A1] connect [nearest_net $depth [center_of $mux]]
