@@ -113,3 +113,12 @@ corner. Area is the placed standard-cell area with the ten SRAMs.
      - 69
      - 0 router violations, DRC and LVS pass
      - 54.8% (``make utilization``)
+   * - `closure_trial <closure_trial.rst>`_ (after the release: SRAM clocks, select registers,
+       test clock multiplexer buffers; trial p8)
+     - ECO on the routed database, sign-off parasitics, electrical, slack and clocks only
+     - -0.040 in func and mbist (sign-off, extracted)
+     - 3 endpoints miss, 0.063 in all (setup, sign-off)
+     - +0.045 (shift and mbist, fast, sign-off)
+     - 56
+     - 0 router violations
+     - not measured

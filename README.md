@@ -87,4 +87,4 @@ Open on release 1.0 (signoff/pending has a row for each, with its figure and cau
 - **Laser edges.** The laser run's edge error is above T/16 at 2.4x, 4x and 8x. The 16-bit slot code at 26.5 MHz cannot carry the multipulse strategy's edges at these speeds (doc/plan.rst, doc/design_review.rst CR-1), which is a conflict within the requirements.
 - **Mutants.** Nine survivors of the top bench: two are caught by the probe bench, four are equivalent in legal use and three change only what the specification leaves open (doc/plan.rst).
 
-After the release, the flow moves each SRAM clock pin one level up the tree, repairs electrical rules with the select registers free and buffers each test clock multiplexer's output. Each was tried on a full build and judged by sign-off's timing and electrical groups only (runs/closure_trial.rst); no `make signoff` has run with them, so the figures above remain those of release 1.0.
+After the release, the flow moves each SRAM clock pin one level up the tree, repairs electrical rules with the select registers free and buffers each test clock multiplexer's output. Each was tried on a full build and judged by sign-off's parasitics, electrical, slack and clocks groups only (runs/closure_trial.rst): with all three the clocks group passes (shift port skew 0.541 ns), every slew miss is gone, setup is -0.040 ns on the same SRAM read path and four `A_DOUT` pins are up to 4.6 fF over 64 fF. No `make signoff` has run with them, so the figures above remain those of release 1.0.
