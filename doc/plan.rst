@@ -429,30 +429,30 @@ The budgets follow from the period and the constraints.
 - A ``sg13g2_buf_8`` driving eight registers within 80 um sees about 40 fF and
   switches in under 50 ps at typical, well inside 150 ps.
 
-.. list-table:: Tree of the fourth pass (commit f87b29c), after the tree stage
+.. list-table:: Tree of release 1.0 (commit 757ea93), after the tree stage
    :header-rows: 1
    :widths: 16 21 21 21 21
 
    * - Corner
      - Mean insertion
      - Min to max
-     - Skew
+     - Skew (1st to 99th percentile)
      - Worst clock-pin slew
    * - slow
-     - 3.15 ns
-     - 3.02 to 3.28 ns
-     - 0.26 ns
-     - 55 ps
+     - 3.25 ns
+     - 3.14 to 3.35 ns
+     - 0.19 ns
+     - 57 ps
    * - typ
-     - 2.21 ns
-     - 2.14 to 2.29 ns
-     - 0.14 ns
+     - 2.19 ns
+     - 2.13 to 2.28 ns
+     - 0.11 ns
      - 36 ps
    * - fast
-     - 1.65 ns
-     - 1.56 to 1.76 ns
-     - 0.20 ns
-     - 25 ps
+     - 1.57 ns
+     - 1.50 to 1.67 ns
+     - 0.14 ns
+     - 24 ps
 
 Resets
 ------
