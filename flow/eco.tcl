@@ -1,5 +1,14 @@
 source flow/common.tcl
-load_checkpoint $build_dir/5_2_route.odb
+# The ECO runs twice, each pass on the extraction of the database before it: from 5_2_route to
+# 5_3_eco, then from 5_3_eco to 5_4_eco (ECO_FROM and ECO_TO). A pass judges the nets that it
+# reroutes on their global routes until the next extraction. On the clean run of commit 7b18f9a
+# those routes came out longer once detailed: the first pass had sized to -0.028 ns and its
+# extraction read -0.445 ns (u_po_syndrome, lane_last[0] to hold[473]). A second pass on that
+# extraction, on a copy of the run's database, changed 5 cells and 12 nets, and its own
+# extraction read -0.027 ns, as the pass had estimated.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
+load_checkpoint $build_dir/$eco_from.odb
 set_dont_use $dont_use_cells
 set_route_adjustments
 
@@ -8,7 +17,7 @@ set ::clock_tree_built 1
 read_constraints func
 skip_forwarded_hold
 set_propagated_clock [all_clocks]
-read_extracted 5_2_route
+read_extracted $eco_from
 print_mode_slack EXTRACTED func
 report_electrical
 
@@ -100,17 +109,17 @@ foreach net [dict values $nets] {
   }
 }
 puts "ECO [dict size $nets] nets to reroute"
-end_reroute $build_dir/5_3_congestion.rpt
+end_reroute $build_dir/${eco_to}_congestion.rpt
 
 # DETAILED ROUTE
 filler_placement $fill_cells
 global_connect
 set_thread_count $route_threads
-detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $build_dir/${eco_to}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 set_thread_count $threads
 
 # ANTENNAS
-set antennas [repair_routed_antennas 5_3_eco]
+set antennas [repair_routed_antennas $eco_to]
 
 # FINAL CHECKS
 # A route that ends with violations or antennas stops the flow here.
@@ -118,8 +127,8 @@ check_placement -verbose
 set drc [detailed_route_num_drvs]
 puts "ECO DRC $drc antennas $antennas"
 if {$drc > 0 || $antennas > 0} {
-  write_db $build_dir/5_3_eco_failed.odb
+  write_db $build_dir/${eco_to}_failed.odb
   puts "FAIL the ECO route ends with $drc violations and $antennas nets over the antenna ratio"
   exit 1
 }
-write_checkpoint 5_3_eco
+write_checkpoint $eco_to
