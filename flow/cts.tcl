@@ -713,6 +713,7 @@ foreach pass {1 2} {
 # slew of at most 85 ps (a trial on the clock tree of the same run). The head's output itself
 # was tried as well: the clock gate cell then drives the macro pin at up to 533 ps.
 set sram_clocks 0
+set sram_drivers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm A_CLK]
@@ -721,6 +722,12 @@ foreach inst [$block getInsts] {
     error "SRAM clock pin of [$inst getName] is driven by [$leaf getName], not a last-level buffer"
   }
   set target [[$leaf findITerm A] getNet]
+  # A driver that already has its fanout of last-level buffers gets a buf_16 beside it for the
+  # macro alone, from the same clock gate output, so the macro is still one buffer below the gate.
+  if {[llength [inputs_on $target]] >= $clock_leaf_sinks} {
+    set driver [[$target getFirstOutput] getInst]
+    set target [new_buffer $clock_driver sram_[incr sram_drivers] [[$driver findITerm A] getNet] [center_of $driver]]
+  }
   $pin disconnect
   $pin connect $target
   incr sram_clocks
@@ -728,7 +735,7 @@ foreach inst [$block getInsts] {
     error "last-level buffer [$leaf getName] drives nothing once its SRAM clock pin is moved"
   }
 }
-puts "SRAM CLOCKS $sram_clocks macro clock pins moved one level up"
+puts "SRAM CLOCKS $sram_clocks macro clock pins moved one level up, $sram_drivers of them to a buffer of their own"
 
 # PORT BUDGETS ON THE TREE
 # The SDC is read again once the tree is built, so the port delays count from the mean clock

@@ -166,3 +166,115 @@ their macro. The next step is to hold each wrapper's ``rdata`` registers beside 
 placement and to leave the macros out of the balance step's padding; neither has been tried.
 Because this build was not taken through ``make signoff``, its DRC, LVS, power, IR and the other
 groups are not known, and the release's pending rows still describe release 1.0.
+
+Trial p9: rdata registers at their SRAM
+---------------------------------------
+
+The next step named above, tried after the clean run of commit 7b18f9a had started (that run is
+release 1.1, runs/release_1_1.rst, whose flow is p8's). Global placement moves each register
+that an ``A_DOUT`` pin reaches through at most three gates, with those gates, to the channel
+just outside the macro's halo in front of the pin, and legalization takes the rest
+(``flow/global_place.tcl``, READ REGISTERS, now behind the setting ``sram_read_registers``,
+which is 0). The clock tree stage then stopped on its fanout check: one clock gate's
+``buf_16`` driver already had eight last-level buffers, and the SRAM clock pin moved onto it
+made nine. ``flow/cts.tcl`` now gives such a macro a ``buf_16`` of its own from the same gate
+output (1 of 10 on this placement; none on the release's placement, where no such driver is full).
+
+Built by make in a worktree from p8's floorplan, then from a clean clone of the trial's commit
+with ``make signoff``; both agree to the last figure through the global route, as the flow is
+deterministic there.
+
+.. list-table:: Release 1.1 (p8's flow) against p9, from their logs
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - p9
+   * - placement log
+     - registers where the placer put them
+     - ``READ REGISTERS 640 registers and 1096 gates moved to their SRAM pins, the farthest
+       register by 2022 um``
+   * - placement, ideal clocks
+     - -0.429 ns
+     - -0.380 ns
+   * - clock tree, mean and 1st to 99th percentile skew at slow
+     - 3.251 ns, 0.192 ns
+     - 3.159 ns, 0.177 ns
+   * - global route overflow (routed, electrical, repaired)
+     - 63, 50, 56
+     - 430, 420, 425
+   * - func after global-route repair
+     - -0.748 ns
+     - -0.698 ns
+   * - worst SRAM read path after the global route's repairs, func at slow (a session of our
+       own on each 5_1_grt database)
+     - +0.012 ns (``u_buf0_ram3``); the ten macros +0.012 to +0.369 ns
+     - +0.525 to +0.733 ns
+   * - ECO, func on the detailed route's extraction, then sized
+     - -0.232 ns, then -0.028 ns
+     - -0.437 ns, then +0.074 ns (TNS 0)
+   * - detailed route
+     - 0 violations
+     - 3 Metal5 shorts, all of ``clknet_tree_130`` with VSS, which 40 passes did not clear;
+       the ECO's route kept them and stopped the flow with its FAIL line
+
+So holding the registers at their macro takes the read path from the worst in the design to
+more than 0.5 ns of slack, and the ECO closed func setup on that database. It costs global
+route overflow: the 430 lie almost all in the middle channels between ``u_buf*_ram1`` and
+``u_buf*_ram2``, within 200 um of the spine (Metal3 169, Metal5 246, horizontal), where p8 had
+53 and 8. The three shorts are wrong-way Metal5 jogs of one clock tree net across the VSS strap
+nearest the pin edge of ``u_buf0_ram2`` (x 1239 to 1256 um, y 1627.9 to 1630.1 um, 17.9 um
+inside the edge). That net runs from ``clkbuf_tree_130`` east of the column (1453, 2075) to
+``clkbuf_tree_131`` in the channel below the macro (1228, 1595), which the tree builder put
+there because the gates of the moved registers now sit in that channel. With the channel mouth
+full, the route crossed over the macro on Metal5, the only layer free there, and had to come
+down through the strap to reach the channel. This is the same kind of short that the second
+pass had beside the west column (doc/plan.rst, the grid over the SRAMs).
+
+Trial p10: clock nets below Metal5
+----------------------------------
+
+p9's database from its clock tree, with clock nets routed on Metal2 to Metal4 only, so that no
+clock wire can use the layer over the SRAMs. The global route ended at an overflow of 463 routed
+and 434 after repair (p9: 430 and 425), func -0.727 ns after repair.
+
+ECO: a second pass
+------------------
+
+On release 1.1 the ECO sized func to -0.028 ns on its own estimates, but the extraction after it
+read -0.445 ns, on a path that the ECO itself had made: ``u_po_syndrome``'s ``lane_last[0]``
+to ``hold[473]`` runs through ``fanout16196`` and ``fanout16187``, ``sg13g2_buf_1`` cells that
+the ECO's electrical repair added, each driving about 225 fF once routed (1.12 and 1.13 ns).
+The ECO judges the nets it reroutes on their global routes until the next extraction, and these
+came out longer. Sign-off read the same -0.445 ns (release 1.1, slack).
+
+On a copy of the release's database a second ECO pass ran on the first pass's extraction
+(``ECO_FROM=5_3_eco ECO_TO=5_4_eco``)::
+
+   EXTRACTED func wns -0.445 tns -7.291 hold_slow 0.227 hold_fast 0.041
+   SIZED func wns -0.027 tns -0.045 hold_slow 0.227 hold_fast 0.041
+   REPAIRED func wns -0.027 tns -0.045 hold_slow 0.235 hold_fast 0.082
+   ECO 5 cells added or resized
+   ECO 12 nets to reroute
+   ECO DRC 0 antennas 0
+
+and the extraction of its result read ``EXTRACTED func wns -0.027 tns -0.045``, as the pass had
+estimated; what is left is the SRAM read path of p8. The flow now runs the ECO twice (make
+stages 5_3_eco and 5_4_eco, and ``flow/finish.tcl`` reads 5_4_eco).
+
+After the finish stage on that copy, sign-off's parasitics, electrical, slack and clocks groups
+read::
+
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   22 of 28 items passed
+   OPEN  slack        55 of 57 items passed
+   PASS  clocks       27 of 27 items passed
+
+with setup -0.027 ns in func and mbist from ``u_buf0_ram3``'s ``A_DOUT[4]`` to ``rdata[4]``
+(2 endpoints, 0.045 ns in all), hold +0.047 ns, and the electrical misses of the release
+unchanged: 4 ``A_DOUT`` capacitance pins and the slew of one ``xnor2_1`` net. A session of our
+own on the second pass's database, with its extraction read, found the same one slew and four
+capacitance violations before ``repair_design`` and after it: the repair reported them and
+changed nothing, since it plans buffers on the placement's Steiner trees, by which these nets
+are within their limits. No ``make signoff`` has run with the second pass; the other groups,
+the decks and the own checks were not run on this database.
