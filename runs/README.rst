@@ -122,3 +122,28 @@ corner. Area is the placed standard-cell area with the ten SRAMs.
      - 56
      - 0 router violations
      - not measured
+   * - `release_1_1 <release_1_1.rst>`_ (commit 7b18f9a, ``make signoff`` from a clean clone)
+     - filled GDS and full sign-off with the decks; SIGNOFF OPEN (slack, electrical, goals)
+     - -0.445 in func and mbist (sign-off, extracted)
+     - 40 endpoints miss in func, 7.291 in all (setup, sign-off)
+     - +0.041 (every mode, fast, sign-off)
+     - 56
+     - 0 router violations, DRC and LVS pass
+     - 54.8% (``make utilization``)
+   * - `closure_trial <closure_trial.rst>`_ (after release 1.1: rdata registers at their SRAM,
+       trial p9 and a clean run of it)
+     - ECO on the routed database, stopped by 3 router shorts
+     - +0.074 (ECO's own estimate after sizing, func)
+     - 0 (same)
+     - +0.082 (same, fast)
+     - 425
+     - 3 Metal5 shorts of one clock net
+     - not measured
+   * - `closure_trial <closure_trial.rst>`_ (second ECO pass on a copy of release 1.1)
+     - second ECO pass and sign-off's parasitics, electrical, slack and clocks groups
+     - -0.027 in func and mbist (sign-off, extracted)
+     - 2 endpoints miss, 0.045 in all (setup, sign-off)
+     - +0.047 (sign-off)
+     - 56
+     - 0 router violations
+     - not measured

@@ -278,3 +278,14 @@ capacitance violations before ``repair_design`` and after it: the repair reporte
 changed nothing, since it plans buffers on the placement's Steiner trees, by which these nets
 are within their limits. No ``make signoff`` has run with the second pass; the other groups,
 the decks and the own checks were not run on this database.
+
+The detailed route ended after its 40 passes with 2 violations, both Metal5 shorts of one
+clock tree net, ``clknet_tree_213``, across the VSS and VDD straps nearest the pin edge of
+``u_buf1_ram2`` (x 2046.5 um, y 1627.9 to 1630.1 and 1639.6 to 1641.8 um), the mirror of p9's
+place in the east column. The layer range set for clock nets in the global router did not keep
+the detailed router off Metal5 for that net, so this change does not remove the cause, and it
+was not kept. The build was stopped in its ECO, which would have ended on the same shorts.
+What is left for the read-register placement is the congestion at the middle channels' inner
+ends, which sends tree nets over the macros: leaving the registers of the bits nearest the
+spine where the placer put them, or keeping tree buffers out of the channels, are the next
+things to try, neither tried yet.

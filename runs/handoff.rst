@@ -1,6 +1,30 @@
 Hand-off views of the release database
 ======================================
 
+Release 1.1
+~~~~~~~~~~~
+
+The same targets ran on release 1.1's database (commit 7b18f9a, runs/release_1_1.rst), in its
+clean checkout with its empty HOME, after its ``make signoff``:
+
+- ``make handoff`` passed in 14 min 58 s (898 s, 17:48 to 18:03 UTC, beside two trial builds).
+  The read-backs give ``NETLIST bolus_chip.v 99311 instances, 98941 nets, 10 SRAMs``, the
+  abstract 3455.0 by 3455.0 um with 76 signal and 4 supply pins, and slack on the written SPEF
+  and SDC equal to sign-off's: func and mbist setup -0.4448 ns at slow, hold +0.0414 ns at fast
+  (shift +0.0415 ns). The timing models order by corner, clock to ``ld_code[0]`` 8.389, 5.173
+  and 3.523 ns.
+- ``make test-handoff``: every bad case caught.
+- ``make mbist-final``: ``MBIST_PASS 03ff MBIST_FAIL 0000``, all ten SRAMs, at zero delay
+  with the kit's behavioural SRAM model; ``make test-mbist-final`` caught the stuck bit in
+  ``u_buf1_ram2``.
+- ``make pinout`` wrote doc/pinout.rst unchanged: the pad ring and bond pads are those of
+  release 1.0.
+
+The rest of this record is release 1.0's.
+
+Release 1.0
+~~~~~~~~~~~
+
 We built the hand-off views from the release run's database (release 1.0, commit 757ea93,
 runs/release_1_0.rst): ``make handoff`` in the same clean checkout, with its empty HOME, after
 ``make signoff`` had built ``final.odb``, ``final.def``, ``final.v`` and the filled

@@ -2,15 +2,15 @@
 
 Bolus-ODC is the wobble, write-strategy and ECC controller chip of an archival DVD+R/+RW drive. It locks a digital PLL to the disc's wobble, decodes ADIP addresses, turns host channel words into laser multi-pulse codes timed against the wobble, and corrects read data with the DVD product code (PI RS(182,172) on rows, PO RS(208,192) on columns with PI failures as erasures) before descrambling, checking the EDC and streaming whole sectors to the host. It is built flat in IHP SG13G2 at 106 MHz, with ten 1024x64 SRAMs as two ping-pong ECC buffers and a 92-pad ring.
 
-**Release 1.0** is commit 757ea93 (tag `v1.0`). Its `make signoff`, run once from a clean clone with an empty HOME and an empty build folder, took 3 h 14 min and ended with the verdict
+**Release 1.1** is commit 7b18f9a (tag `v1.1`). Its `make signoff`, run once from a clean clone with an empty HOME and an empty build folder, took 2 h 59 min and ended with the verdict
 
-    SIGNOFF FAIL bolus_chip (not signed off): 26 passed; failed: clocks; open: slack, electrical, goals; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF OPEN bolus_chip (not signed off): 27 passed; open: slack, electrical, goals; not applicable: frozen, rebuilt, levels, record
 
-**The design is not signed off.** DRC and LVS of the filled GDS pass, as do routing, antennas, power, IR drop, equivalence, gate-level simulation and every bench run. What is open is listed under Status, each with its row in signoff/pending. The run record is runs/release_1_0.rst; every figure below comes from that run unless its row names another.
+**The design is not signed off.** Every check that failed is on the pending list (signoff/pending): one setup path, six electrical pins and the laser-edge goals. DRC and LVS of the filled GDS pass, as do clocks, routing, antennas, power, IR drop, equivalence, gate-level simulation and every bench run. Release 1.0 (commit 757ea93, tag `v1.0`) ended in SIGNOFF FAIL on the port skew in shift, which 1.1 fixes. The run record is runs/release_1_1.rst; every figure below comes from that run unless its row names another.
 
 ![release GDS](runs/layout.png)
 
-The filled GDS of release 1.0, Metal2 to Metal5 (drawn by flow/picture.py): the ten SRAMs in two columns, the spine between them, the north and south bands and the pad ring.
+The filled GDS of release 1.1, Metal2 to Metal5 (drawn by flow/picture.py): the ten SRAMs in two columns, the spine between them, the north and south bands and the pad ring.
 
 ## Targets and measured results
 
@@ -18,30 +18,30 @@ Slack is sign-off's, on its own extraction, the worst of each mode at each corne
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, clk_core at slow_1p08V_125C | >= 0 in every mode | -0.236 ns in func and mbist (SRAM read path, 9 endpoints), +15.46 ns in shift (missed) | runs/release_1_0.rst |
-| setup at typ and fast | >= 0 | +3.397 ns and +4.099 ns in func and mbist, more in shift | runs/release_1_0.rst |
-| hold at slow, typ and fast | >= 0 in every mode | worst +0.066 ns (mbist and shift, fast); func +0.075 ns at fast | runs/release_1_0.rst |
-| recovery and removal | >= 0 | +1.159 ns and +0.339 ns worst | runs/release_1_0.rst |
-| slew, capacitance, fanout | Liberty and SDC limits | 19 slew and 11 capacitance pins over at slow, fanout met (missed) | runs/release_1_0.rst |
-| clock-pin slew at typical | 150 ps | 37 ps worst | runs/release_1_0.rst |
-| skew at port registers | 300 ps to the forwarded-clock register (own script), 500 ps to the mean arrival in func (sign-off), 1.5 ns in shift | 86 ps; func 256 ps at slow; shift 1.967 ns at the rc_capture registers (missed) | `make port-skew`, runs/release_1_0.rst |
-| clock tree at slow | plan: mean 3.7 ns, skew 0.28 ns (1st to 99th percentile) | mean 3.251 ns, skew 0.191 ns, after the tree stage | runs/release_1_0.rst |
+| setup, clk_core at slow_1p08V_125C | >= 0 in every mode | -0.445 ns in func and mbist (`u_po_syndrome`, 40 endpoints), +15.41 ns in shift (missed) | runs/release_1_1.rst |
+| setup at typ and fast | >= 0 | +3.397 ns and +4.099 ns in func and mbist, more in shift | runs/release_1_1.rst |
+| hold at slow, typ and fast | >= 0 in every mode | worst +0.041 ns (every mode, fast) | runs/release_1_1.rst |
+| recovery and removal | >= 0 | +1.346 ns and +0.345 ns worst (func and mbist; sign-off's path reports) | runs/release_1_1.rst |
+| slew, capacitance, fanout | Liberty and SDC limits | 2 slew pins (one net) and 4 `A_DOUT` capacitance pins over at slow, nothing at typical or fast, fanout met (missed) | runs/release_1_1.rst |
+| clock-pin slew at typical | 150 ps | 38 ps worst | runs/release_1_1.rst |
+| skew at port registers | 300 ps to the forwarded-clock register (own script), 500 ps to the mean arrival in func (sign-off), 1.5 ns in shift | 86 ps; func 264 ps at slow; shift 577 ps at slow | `make port-skew`, runs/release_1_1.rst |
+| clock tree at slow | plan: mean 3.7 ns, skew 0.28 ns (1st to 99th percentile) | mean 3.251 ns, skew 0.192 ns, after the tree stage | runs/release_1_1.rst |
 | PO sweep, worst-case correctable block | <= 9,568 cycles | 9,568 cycles | bench run workload |
 | block latency, last byte in to last user byte out | <= 200,000 cycles | 140,767 cycles | bench run workload |
 | wobble sample register to laser-code register | <= 8 cycles | 6 cycles | bench run latency |
 | laser edge error | <= T/16 at every speed | 0.062 T at 1x, 0.148 T at 2.4x, 0.246 T at 4x, 0.487 T at 8x (missed above 1x) | bench run laser |
-| die area | <= 12,292,036 um2 | 11,937,025 um2 (3,455 um square) | runs/release_1_0.rst |
+| die area | <= 12,292,036 um2 | 11,937,025 um2 (3,455 um square) | runs/release_1_1.rst |
 | starting utilization | 52% | 52% at the floorplan, 54.8% on the final database | `make utilization` |
-| static IR drop at 1.25 times peak power | 2% per rail (1.6% at the workload) | 0.49% on VDD (5.87 mV), 0.47% on VSS at the workload; 0.61% scaled | runs/release_1_0.rst |
-| supply current density at that power | < 70% of the LEF DC limit | 0 of 1,344,842 shapes over, worst 0.625 of the bar on Metal1 | `make current-density` |
-| power | reported | 97.3 mW in the decode phase (12.8 mW of it in the pad cells) | runs/release_1_0.rst |
+| static IR drop at 1.25 times peak power | 2% per rail (1.6% at the workload) | 0.50% on VDD (6.04 mV), 0.46% on VSS at the workload; 0.63% scaled | runs/release_1_1.rst |
+| supply current density at that power | < 70% of the LEF DC limit | 0 of 1,345,088 shapes over, worst 0.607 of the bar on Metal1 | `make current-density` |
+| power | reported | 97.3 mW in the decode phase (12.8 mW of it in the pad cells) | runs/release_1_1.rst |
 | scan chains | 4, balanced within one flop | 2,392, 2,392, 2,392 and 2,391 flops with 6 lockup latches; every chain shifts with 0 mismatches | `make scan-shift` |
 | no control output unknown after reset | none | none, on the final netlist | `make four-state` |
-| antennas, router violations | none | 0 and 0 | runs/release_1_0.rst |
-| DRC and LVS of the filled GDS | pass | pass (the kit's extra DRC rules not run); LVS 25 of 25 | runs/release_1_0.rst |
+| antennas, router violations | none | 0 and 0 | runs/release_1_1.rst |
+| DRC and LVS of the filled GDS | pass | pass (the kit's extra DRC rules not run); LVS 25 of 25 | runs/release_1_1.rst |
 | MBIST on the final netlist | every SRAM passes | MBIST_PASS 03ff, all ten | `make mbist-final`, runs/handoff.rst |
-| mutants | 26 of 30, 14 of 20 in control | pass | sign-off mutants, CI |
-| coverage | 90% lines and branches | passes | sign-off coverage, CI |
+| mutants | 26 of 30, 14 of 20 in control | pass (86.7%, control 75%) | sign-off mutants, CI |
+| coverage | 90% lines and branches | 98.0% and 96.9% | sign-off coverage, CI |
 
 ## RTL freeze
 
@@ -59,7 +59,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/bolus_chip.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check (which also fails a chain crossing between clock trees without a lockup latch), the constraint check on an SDC that stops part way, the four-state reset check on the synthesized netlist, the probe bench, and each own check once on a bad input that it must reject.
 
-Flow targets: `make synth`, `make place`, `make cts`, `make route` (global route with repair in each mode, detailed route, and the ECO on the extracted routed database, also alone as `make eco`), `make gds`, and `make trial-timing BUILD=<folder>` for judging an RTL change at global placement. `make signoff` rebuilds everything from a clean checkout to the filled GDS, runs `signoff run signoff/bolus_chip.toml --record` and then the own checks on the final database. From a clean checkout it takes about 3 h 15 min on this machine: about two hours of flow, then an hour of sign-off, whose DRC and LVS decks take about an hour each side by side. While working we run the sign-off in groups with `--only` and an `--out` of their own. The sign-off leaves out the kit's extra DRC rules (`decks.extra_rules = false` in signoff/bolus_chip.toml), as a design of over 10,000 cells does; on the first full pass they ran 3 h 21 min in one thread and found nothing. Own checks: `make scan-shift`, `make four-state`, `make probe-bench`, `make current-density`, `make ir-map`, `make utilization`, `make port-skew`, each with a `test-` target on a bad input, and `make test-eco`, an ECO whose route is cut short. Hand-off, from the final database: `make handoff` (GDS, abstract LEF, Liberty models and SPEF at three corners, netlists, the SDC of each mode, each read back), `make pinout` (rewrites doc/pinout.rst), `make mbist-final` (the bench's MBIST run on the final netlist) and their `test-` targets. Make `build/` a link to a cache folder before a long run.
+Flow targets: `make synth`, `make place`, `make cts`, `make route` (global route with repair in each mode, detailed route, and two ECO passes, each on the extraction of the database before it, also alone as `make eco`), `make gds`, and `make trial-timing BUILD=<folder>` for judging an RTL change at global placement. `make signoff` rebuilds everything from a clean checkout to the filled GDS, runs `signoff run signoff/bolus_chip.toml --record` and then the own checks on the final database. From a clean checkout it takes about 3 h on this machine (2 h 59 min for release 1.1): about two hours of flow, then an hour of sign-off, whose DRC and LVS decks take about an hour each side by side. While working we run the sign-off in groups with `--only` and an `--out` of their own. The sign-off leaves out the kit's extra DRC rules (`decks.extra_rules = false` in signoff/bolus_chip.toml), as a design of over 10,000 cells does; on the first full pass they ran 3 h 21 min in one thread and found nothing. Own checks: `make scan-shift`, `make four-state`, `make probe-bench`, `make current-density`, `make ir-map`, `make utilization`, `make port-skew`, each with a `test-` target on a bad input, and `make test-eco`, an ECO whose route is cut short. Hand-off, from the final database: `make handoff` (GDS, abstract LEF, Liberty models and SPEF at three corners, netlists, the SDC of each mode, each read back), `make pinout` (rewrites doc/pinout.rst), `make mbist-final` (the bench's MBIST run on the final netlist) and their `test-` targets. Make `build/` a link to a cache folder before a long run.
 
 ## Layout of the repository
 
@@ -78,13 +78,12 @@ Flow targets: `make synth`, `make place`, `make cts`, `make route` (global route
 
 ## Status
 
-Closed: the full-size RTL of every unit at 4 PO lanes, pipelined for 106 MHz, the reference model and top testbench with mutants and coverage in CI, a probe bench for checks inside the chip, the constraints by mode with the tester's shift timing, planted project faults, and the flow from synthesis to the filled GDS by make, with a constructed clock tree, repair on global routes in every mode and an ECO on the routed database. On release 1.0 sign-off passes 26 groups, DRC and LVS among them, with no antenna, no router violation and hold met in every mode and corner; the own checks pass; the hand-off views, the pinout and the final-netlist MBIST run were made from the release database (runs/handoff.rst).
+Closed: the full-size RTL of every unit at 4 PO lanes, pipelined for 106 MHz, the reference model and top testbench with mutants and coverage in CI, a probe bench for checks inside the chip, the constraints by mode with the tester's shift timing, planted project faults, and the flow from synthesis to the filled GDS by make, with a constructed clock tree, repair on global routes in every mode and an ECO on the routed database. On release 1.1 sign-off passes 27 groups, DRC, LVS and clocks among them, with no antenna, no router violation and hold met in every mode and corner, and the own checks pass.
 
-Open on release 1.0 (signoff/pending has a row for each, with its figure and cause):
-- **Setup, SRAM read path.** -0.236 ns at slow in func and mbist from `u_buf0_ram3`'s `A_DOUT[5]` to its `rdata` register: the access takes 7.75 ns of the 9.434 ns period, the macro's clock pin is among the latest in the tree and the capture register lies far from the macro.
-- **Electrical rules.** 19 slew misses at slow (12 at typical, 11 at fast) on the nets from the SRAM select registers to `A_BIST_EN` and the BIST port logic, which case analysis hid from the flow's electrical repair; 11 capacitance misses at slow, the worst `lane_byte[1]` of the PO syndrome at 360 fF against 300 fF.
-- **Port skew in shift.** 1.967 ns against 1.5 ns at the `rc_capture` registers, because the `rc_clk` test clock multiplexer drives the wire to its small tree itself. This check failed on the release run with no pending row; the row was added after it.
+Open on release 1.1 (signoff/pending has a row for each, with its figure and cause):
+- **Setup.** -0.445 ns at slow in func and mbist in the PO syndrome (`lane_last[0]` to `hold[473]`), through two fanout buffers that the ECO added and that came out on about 225 fF each once routed: the ECO judged them on global routes. A second ECO pass on a copy of this database brings it to -0.027 ns at sign-off, on the SRAM read path from `u_buf0_ram3`'s `A_DOUT[4]`, whose access alone is 7.75 ns of the 9.434 ns period.
+- **Electrical rules.** 4 `A_DOUT` pins up to 5.7 fF over the kit's 64 fF and one `xnor2_1` net 22 ps over its 2.507 ns slew limit, at slow only. The ECO's electrical repair plans on placement Steiner trees, by which these are within limits.
 - **Laser edges.** The laser run's edge error is above T/16 at 2.4x, 4x and 8x. The 16-bit slot code at 26.5 MHz cannot carry the multipulse strategy's edges at these speeds (doc/plan.rst, doc/design_review.rst CR-1), which is a conflict within the requirements.
 - **Mutants.** Nine survivors of the top bench: two are caught by the probe bench, four are equivalent in legal use and three change only what the specification leaves open (doc/plan.rst).
 
-After the release, the flow moves each SRAM clock pin one level up the tree, repairs electrical rules with the select registers free and buffers each test clock multiplexer's output. Each was tried on a full build and judged by sign-off's parasitics, electrical, slack and clocks groups only (runs/closure_trial.rst): with all three the clocks group passes (shift port skew 0.541 ns), every slew miss is gone, setup is -0.040 ns on the same SRAM read path and four `A_DOUT` pins are up to 4.6 fF over 64 fF. No `make signoff` has run with them, so the figures above remain those of release 1.0.
+After release 1.1 the flow runs the ECO twice, the second pass on the first's extraction (tried on a copy of the release database: sign-off setup -0.027 ns, electrical unchanged). Two further steps were tried and are not in the default flow: holding each SRAM's `rdata` registers at its `A_DOUT` pins (setting `sram_read_registers`, off), which gave the read paths more than 0.5 ns of slack and closed setup in the ECO, but raised the global route's overflow from 56 to 425 and left three Metal5 shorts of a clock net over an SRAM, which stopped the flow; and clock nets below Metal5 against those shorts (runs/closure_trial.rst, trials p9 and p10). No `make signoff` has run with the second ECO pass, so the figures above remain those of release 1.1.
