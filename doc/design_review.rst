@@ -107,8 +107,11 @@ first review and R2-1 to R2-5 from the second.
        column's channel mouth, which routed to 10 shorts
        (second_pass.rst). On release 1.0 the global route ends at an
        overflow of 69 (63 as routed), and the detailed route still converges
-       to 0 violations with LVS passing (release_1_0.rst). Open until a
-       global route has no overflow.
+       to 0 violations with LVS passing (release_1_0.rst); release 1.1
+       ends at 56 (63 as routed) with the same result (release_1_1.rst).
+       Holding the SRAM read registers at their pins raised it to 425 at
+       the middle channels and the detailed route kept three Metal5 shorts
+       (closure_trial.rst). Open until a global route has no overflow.
    * - DR-9
      - March C- on all ten SRAMs at once draws about 107 mW in the macros,
        and the macro-field drop would be near 3%.
