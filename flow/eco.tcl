@@ -67,6 +67,66 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes 
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 print_mode_slack REPAIRED func
 
+# ELECTRICAL MISSES ON ROUTED WIRES
+# repair_design plans its buffers on the placement's Steiner trees, so a net whose routed wire is
+# longer than that estimate keeps its miss. On release 1.1 that left four A_DOUT pins over the
+# kit's 64 fF and one xnor2_1 net over its 2.507 ns slew limit at slow, which repair_design
+# reported and did not change. Each net with a slew or capacitance miss at slow gets a buffer
+# beside its driver that takes all its loads, so the driver, a macro pin among them, sees a
+# short wire. Pad pins that face the board are left out, as in sign-off.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -corner slow
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "ELECTRICAL unparsed violator line: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# The nets are all found before any is changed, so that two pins of one net get one buffer.
+set eco_nets [dict create]
+foreach pin [electrical_violators] {
+  set sta_pin [get_pins $pin]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $sta_pin]]
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $sta_pin]]
+  dict set eco_nets [$net getName] $net
+}
+set eco_buffers 0
+foreach net [dict values $eco_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "ELECTRICAL net [$net getName] has no driver"
+  }
+  set box [$driver getBBox]
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $electrical_buffer] ${eco_to}_electrical_[incr eco_buffers]]
+  set output [odb::dbNet_create [ord::get_db_block] ${eco_to}_electrical_net_$eco_buffers]
+  if {$buffer eq "NULL" || $output eq "NULL"} {
+    error "ELECTRICAL buffer ${eco_to}_electrical_$eco_buffers or its net already exists"
+  }
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+}
+puts "ELECTRICAL $eco_buffers buffers beside the drivers of nets with a miss on routed wires"
+
 # PLACEMENT OF CHANGED CELLS
 # Every other cell is locked, so that only new and resized cells move.
 set changed {}

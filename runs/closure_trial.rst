@@ -289,3 +289,36 @@ What is left for the read-register placement is the congestion at the middle cha
 ends, which sends tree nets over the macros: leaving the registers of the bits nearest the
 spine where the placer put them, or keeping tree buffers out of the channels, are the next
 things to try, neither tried yet.
+
+ECO: electrical misses on routed wires
+--------------------------------------
+
+The six electrical pins of release 1.1 survive the ECO because ``repair_design`` plans its
+buffers on the placement's Steiner trees, by which these nets are within their limits (see
+the second pass above). The ECO now ends its repairs with a step of its own
+(``flow/eco.tcl``, ELECTRICAL MISSES ON ROUTED WIRES): every net with a slew or capacitance
+miss at slow, pad pins facing the board left out as sign-off leaves them, gets an
+``sg13g2_buf_4`` beside its driver that takes all its loads, so the driver, an SRAM output
+among them, sees a short wire; the nets are found before any is changed, so that two pins of
+one net get one buffer. The step stops on a report line it cannot read.
+
+Tried as a third ECO pass on the copy of release 1.1 that had the second pass
+(``ECO_FROM=5_4_eco ECO_TO=5_6_eco``), then its extraction, the finish stage and sign-off's
+parasitics, electrical and slack groups::
+
+   ELECTRICAL 5 buffers beside the drivers of nets with a miss on routed wires
+   ECO 5 cells added or resized
+   ECO 12 nets to reroute
+   ECO DRC 0 antennas 0
+
+   FAIL  electrical   28 of 29 items passed
+           fail pending/*: nothing fails under the pending row bolus_chip:electrical: remove the row
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        55 of 57 items passed
+
+Every electrical item passes in every mode and corner; what fails is the pending row, which
+describes release 1.1 and must go on the next full run with this step. Setup is unchanged at
+-0.027 ns on the ``u_buf0_ram3`` read path, and every hold item passes. A first version of the
+step, which changed each net as it found it, put a second buffer behind the first on the
+``xnor2_1`` net, whose two pins were both listed; the version kept finds the nets first.
+The other groups, the decks and the own checks were not run on this database.

@@ -3,3 +3,4 @@ set setup_margin 0.05
 set hold_margin 0.08
 set repair_passes 10
 
+set electrical_buffer sg13g2_buf_4           ;# beside the driver of a net whose routed wire misses slew or capacitance (flow/eco.tcl)
