@@ -86,4 +86,4 @@ Open on release 1.1 (signoff/pending has a row for each, with its figure and cau
 - **Laser edges.** The laser run's edge error is above T/16 at 2.4x, 4x and 8x. The 16-bit slot code at 26.5 MHz cannot carry the multipulse strategy's edges at these speeds (doc/plan.rst, doc/design_review.rst CR-1), which is a conflict within the requirements.
 - **Mutants.** Nine survivors of the top bench: two are caught by the probe bench, four are equivalent in legal use and three change only what the specification leaves open (doc/plan.rst).
 
-After release 1.1 the flow runs the ECO twice, the second pass on the first's extraction (tried on a copy of the release database: sign-off setup -0.027 ns, electrical unchanged). Two further steps were tried and are not in the default flow: holding each SRAM's `rdata` registers at its `A_DOUT` pins (setting `sram_read_registers`, off), which gave the read paths more than 0.5 ns of slack and closed setup in the ECO, but raised the global route's overflow from 56 to 425 and left three Metal5 shorts of a clock net over an SRAM, which stopped the flow; and clock nets below Metal5 against those shorts (runs/closure_trial.rst, trials p9 and p10). No `make signoff` has run with the second ECO pass, so the figures above remain those of release 1.1.
+After release 1.1 the flow runs the ECO twice, the second pass on the first's extraction, and each pass ends by buffering every net whose routed wire misses slew or capacitance. Both were tried on a copy of the release database and judged by sign-off's parasitics, electrical and slack groups: setup -0.027 ns on the SRAM read path from `u_buf0_ram3`'s `A_DOUT[4]`, and every electrical item passes. Two further steps were tried and are not in the default flow: holding each SRAM's `rdata` registers at its `A_DOUT` pins (setting `sram_read_registers`, off), which gave the read paths more than 0.5 ns of slack and closed setup in the ECO, but raised the global route's overflow from 56 to 425 and left three Metal5 shorts of a clock net over an SRAM, which stopped the flow; and clock nets below Metal5 against those shorts (runs/closure_trial.rst, trials p9 and p10). No `make signoff` has run with these ECO changes, so the figures above remain those of release 1.1; on the next full run the electrical row of signoff/pending must go if that group passes, as sign-off fails a row under which nothing fails.
