@@ -135,7 +135,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb \
 	EXTRACT_FROM=5_2_route $(OPENROAD) -log $(BUILD)/5_3_extract_route.log flow/extract.tcl > /dev/null
 	$(OPENROAD_ROUTE) -log $(BUILD)/5_3_eco.log flow/eco.tcl > /dev/null || { grep "FAIL" $(BUILD)/5_3_eco.log; exit 1; }
 	EXTRACT_FROM=5_3_eco $(OPENROAD) -log $(BUILD)/5_3_extract_eco.log flow/extract.tcl > /dev/null
-	@grep -hE "^(EXTRACTED|ELECTRICAL|SIZED|REPAIRED|ECO) " $(BUILD)/5_3_eco.log
+	@grep -hE "^(EXTRACTED|ELECTRICAL|SIZED|REPAIRED|SETUP|ECO) " $(BUILD)/5_3_eco.log
 
 # The second pass, on the first pass's extraction, and the report of every mode on its own.
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb $(call stamp,flow/mode_timing.tcl)
@@ -146,7 +146,7 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb $(call stamp,flow/mode_timing.tcl)
 	  TIMING_MODE=$$mode TIMING_FROM=5_4_eco TIMING_SPEF=5_4_eco $(OPENROAD) -log $(BUILD)/5_4_timing_$$mode.log \
 	    flow/mode_timing.tcl > /dev/null || exit 1; \
 	done
-	@grep -hE "^(EXTRACTED|ELECTRICAL|SIZED|REPAIRED|ECO) " $(BUILD)/5_4_eco.log $(BUILD)/5_4_timing_*.log
+	@grep -hE "^(EXTRACTED|ELECTRICAL|SIZED|REPAIRED|SETUP|ECO) " $(BUILD)/5_4_eco.log $(BUILD)/5_4_timing_*.log
 
 # An ECO whose detailed route is cut short after one pass must stop with its FAIL line.
 test-eco: $(BUILD)/5_2_route.odb

@@ -89,26 +89,18 @@ proc electrical_violators {} {
   return [lsort -unique $pins]
 }
 
-# The nets are all found before any is changed, so that two pins of one net get one buffer.
-set eco_nets [dict create]
-foreach pin [electrical_violators] {
-  set sta_pin [get_pins $pin]
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $sta_pin]]
-  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
-  set net [sta::sta_to_db_net [get_nets -of_objects $sta_pin]]
-  dict set eco_nets [$net getName] $net
-}
-set eco_buffers 0
-foreach net [dict values $eco_nets] {
+# A buffer beside the driver of a net takes all the net's loads, pad pins included.
+proc buffer_beside_driver {net name} {
+  global electrical_buffer
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
-    error "ELECTRICAL net [$net getName] has no driver"
+    error "ECO net [$net getName] has no driver"
   }
   set box [$driver getBBox]
-  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $electrical_buffer] ${eco_to}_electrical_[incr eco_buffers]]
-  set output [odb::dbNet_create [ord::get_db_block] ${eco_to}_electrical_net_$eco_buffers]
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $electrical_buffer] $name]
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
   if {$buffer eq "NULL" || $output eq "NULL"} {
-    error "ELECTRICAL buffer ${eco_to}_electrical_$eco_buffers or its net already exists"
+    error "ECO buffer $name or its net already exists"
   }
   foreach iterm [$net getITerms] {
     if {$iterm ne $driver && [$iterm isInputSignal]} {
@@ -125,7 +117,60 @@ foreach net [dict values $eco_nets] {
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
 }
+
+# The nets are all found before any is changed, so that two pins of one net get one buffer.
+set eco_nets [dict create]
+foreach pin [electrical_violators] {
+  set sta_pin [get_pins $pin]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $sta_pin]]
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $sta_pin]]
+  dict set eco_nets [$net getName] $net
+}
+set eco_buffers 0
+foreach net [dict values $eco_nets] {
+  buffer_beside_driver $net ${eco_to}_electrical_[incr eco_buffers]
+}
 puts "ELECTRICAL $eco_buffers buffers beside the drivers of nets with a miss on routed wires"
+
+# SETUP MISSES ON LONG WIRES
+# On a copy of release 1.1 after two ECO passes, repair_timing left the read path from
+# u_buf0_ram3 A_DOUT[4] at -0.027 ns: the sg13g2_nand2_2 beside the macro drove 184 fF of
+# routed wire, 618 um to the o21ai_1 ahead of the rdata register, at 0.72 ns and a 0.93 ns slew.
+# The kit has no larger nand2, and repair_timing's rebuffering left that net as it was. Each
+# logic cell on a path that still misses setup at slow, and that drives more wire than
+# $setup_wire_cap, gets a buffer beside it that takes all its loads, as above. Buffers are left
+# to sizing and pad cells to the board. The walk along a path ends at its startpoint's output,
+# whose function is empty (a macro) or a register's state.
+proc long_wires_on_failing_paths {} {
+  global setup_wire_cap
+  set scene [sta::find_scene slow]
+  set nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    foreach pin [[$path_end path] pins] {
+      if {![$pin is_driver]} continue
+      set port [$pin liberty_port]
+      if {$port eq "NULL" || $port eq ""} break
+      set function [$port function]
+      if {$function eq "" || [string match IQ* $function]} break
+      set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+      if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_IOPad* [$master getName]]} continue
+      set net [$pin net]
+      if {[$net wire_capacitance $scene max] > $setup_wire_cap * 1e-15} {
+        set db_net [sta::sta_to_db_net $net]
+        dict set nets [$db_net getName] $db_net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+set setup_buffers 0
+foreach net [long_wires_on_failing_paths] {
+  buffer_beside_driver $net ${eco_to}_setup_[incr setup_buffers]
+}
+puts "SETUP $setup_buffers buffers beside logic cells that drive long wires on paths that miss setup"
 
 # PLACEMENT OF CHANGED CELLS
 # Every other cell is locked, so that only new and resized cells move.
