@@ -1,11 +1,12 @@
 source flow/common.tcl
-# The ECO runs twice, each pass on the extraction of the database before it: from 5_2_route to
-# 5_3_eco, then from 5_3_eco to 5_4_eco (ECO_FROM and ECO_TO). A pass judges the nets that it
-# reroutes on their global routes until the next extraction. On the clean run of commit 7b18f9a
-# those routes came out longer once detailed: the first pass had sized to -0.028 ns and its
-# extraction read -0.445 ns (u_po_syndrome, lane_last[0] to hold[473]). A second pass on that
+# The ECO runs three times, each pass on the extraction of the database before it: from
+# 5_2_route to 5_3_eco, then to 5_4_eco and 5_5_eco (ECO_FROM and ECO_TO). A pass judges the nets
+# that it reroutes on their global routes until the next extraction. On the clean run of commit
+# 7b18f9a those routes came out longer once detailed: the first pass had sized to -0.028 ns and
+# its extraction read -0.445 ns (u_po_syndrome, lane_last[0] to hold[473]). A second pass on that
 # extraction, on a copy of the run's database, changed 5 cells and 12 nets, and its own
-# extraction read -0.027 ns, as the pass had estimated.
+# extraction read -0.027 ns, as the pass had estimated. The third pass is there for what the
+# second pass's reroutes leave; a pass that finds nothing to repair adds or resizes no cell.
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_route"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
 load_checkpoint $build_dir/$eco_from.odb
