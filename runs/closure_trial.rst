@@ -322,3 +322,42 @@ describes release 1.1 and must go on the next full run with this step. Setup is 
 step, which changed each net as it found it, put a second buffer behind the first on the
 ``xnor2_1`` net, whose two pins were both listed; the version kept finds the nets first.
 The other groups, the decks and the own checks were not run on this database.
+
+ECO: long wires on paths that still miss setup
+----------------------------------------------
+
+After the passes above, the one path left was the read path from ``u_buf0_ram3``'s
+``A_DOUT[4]`` to ``rdata[4]`` at -0.027 ns (and ``rdata[1]`` behind it). Its report in
+sign-off's slack group shows where the time goes: A_CLK to A_DOUT takes 7.75 ns, and the
+``sg13g2_nand2_2`` beside the macro drives 184 fF of routed wire, 618 um to the ``o21ai_1``
+ahead of the register (0.72 ns, a 0.93 ns slew, and 0.28 ns in the ``o21ai_1`` behind it). The
+ECO's sizing cannot help, as the kit has no larger nand2, and its buffering pass reported
+"Unable to repair all setup violations" with the net unchanged.
+
+The ECO now has a step after the electrical one (``flow/eco.tcl``, SETUP MISSES ON LONG
+WIRES): on every path that still misses setup at slow after the repairs, each logic cell that
+drives more than 100 fF of wire (``setup_wire_cap``) gets an ``sg13g2_buf_4`` beside it that
+takes all its loads. Buffers are left to sizing and pad cells to the board. Tried as a fourth
+pass on the same copy (``ECO_FROM=5_6_eco ECO_TO=5_7_eco``), then the finish stage and
+sign-off's parasitics, electrical, slack and clocks groups::
+
+   EXTRACTED func wns -0.027 tns -0.045 hold_slow 0.235 hold_fast 0.081
+   REPAIRED func wns -0.027 tns -0.045 hold_slow 0.235 hold_fast 0.081
+   ELECTRICAL 0 buffers beside the drivers of nets with a miss on routed wires
+   SETUP 2 buffers beside logic cells that drive long wires on paths that miss setup
+   ECO 3 cells added or resized
+   ECO 8 nets to reroute
+   ECO DRC 0 antennas 0
+
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   28 of 28 items passed
+   FAIL  slack        57 of 58 items passed
+           fail pending/*: nothing fails under the pending row bolus_chip:slack: remove the row
+   PASS  clocks       27 of 27 items passed
+   figures: period_ns=9.434 setup_slack_ns=0.033369 hold_slack_ns=0.047058
+
+Setup is met at +0.033 ns and hold at +0.047 ns; the one fail is the slack row of the pending
+list, which described release 1.1. The flow now runs the ECO three times (make stages 5_3_eco,
+5_4_eco and 5_5_eco; ``flow/finish.tcl`` reads 5_5_eco), each pass with both steps, and the
+slack row is off the pending list. This is a copy with four passes, not the flow's three, and
+the other groups, the decks and the own checks were not run on it.
