@@ -361,3 +361,51 @@ list, which described release 1.1. The flow now runs the ECO three times (make s
 5_4_eco and 5_5_eco; ``flow/finish.tcl`` reads 5_5_eco), each pass with both steps, and the
 slack row is off the pending list. This is a copy with four passes, not the flow's three, and
 the other groups, the decks and the own checks were not run on it.
+
+Global route layers
+-------------------
+
+Release 1.1's global route ended at an overflow of 63 as routed (Metal5 49, Metal3 14), 50
+after the electrical repair and 56 after the timing repair. The congestion report of its first
+route, rerun on the release's tree database (a session of ``flow/global_route.tcl`` up to the
+first ``global_route``), puts all 59 overflowing cells on horizontal layers at the height of the
+middle channels (y 1447 to 1613 um): most at the east column's channel mouth (x 2016 to
+2110 um, every 28.8 um, where strap vias take one track from a cell) and some at the west
+column's (x 1354 to 1390 um), with capacities of 20 to 23 tracks and one or two over. Metal5
+carries no pin access and was 11% used, against an adjustment of 0.15. The same first route
+with other adjustments for Metal3 and Metal5 (Metal2 0.65 and Metal4 0.15 kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal3
+     - Metal5
+     - overflow, first route
+   * - 0.5
+     - 0.15
+     - 63 (release 1.1)
+   * - 0.5
+     - 0.05
+     - 15
+   * - 0.5
+     - 0.0
+     - 4
+   * - 0.45
+     - 0.0
+     - 6
+   * - 0.4
+     - 0.0
+     - 0
+
+The whole stage with 0.4 and 0.0 on the same database::
+
+   OVERFLOW ROUTED 0
+   ROUTED func wns -2.744 tns -180.572 hold_slow -0.053 hold_fast -0.053
+   OVERFLOW ELECTRICAL 4
+   OVERFLOW REPAIRED 4
+   REPAIRED func wns -0.663 tns -3.903 hold_slow 0.230 hold_fast 0.081
+
+against 63, 50 and 56 and -3.066 / -0.748 ns on release 1.1. The 4 left are single tracks at
+the east column's middle channel mouth (x 2044.8 to 2109.6 um, y 1526 to 1591 um) on nets that
+the electrical repair rerouted. These adjustments are the flow's settings now; no detailed
+route has run with them on this copy.
