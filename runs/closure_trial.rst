@@ -409,3 +409,29 @@ against 63, 50 and 56 and -3.066 / -0.748 ns on release 1.1. The 4 left are sing
 the east column's middle channel mouth (x 2044.8 to 2109.6 um, y 1526 to 1591 um) on nets that
 the electrical repair rerouted. These adjustments are the flow's settings now; no detailed
 route has run with them on this copy.
+
+Stricter antenna reading of the release 1.1 GDS
+-----------------------------------------------
+
+Sign-off's antenna group judges the routed database with OpenROAD's ``check_antennas``, and
+its DRC runs the kit's KLayout antenna deck, which gives a gate the credit of a diode anywhere
+on its net. During manufacture a diode that only a higher metal joins does not yet protect the
+gate while the lower metals are etched. As a probe, the kit's ``antenna.drc`` was run on
+release 1.1's ``final.gds`` (topcell ``bolus_chip``, KLayout in batch, one thread, 2 h 5 min,
+5.8 GB) in a copy that credits a diode only where it is joined at or below the layer being
+judged (its ``has_diode`` term set to 0, and each layer's ratio set to 0 where a diode of more
+than 0.16 um2 is joined on that layer's net). It reports two gates, each as two polygons, under
+Ant.b (cumulative metal area to gate area, at most 200) on Metal3 and, being cumulative, on
+every layer above:
+
+- an input of ``_299038_`` (``sg13g2_nor4_1`` at 1549.9, 2264.2 um, in the spine, inputs
+  ``net9998``, ``net9994`` and ``read_register[206]`` and ``[203]``): Metal1 1.50, Metal2 0.60
+  and Metal3 198.52, 200.6 in all;
+- an input gate inside ``u_buf1_ram0`` at (2408.4, 806.5) um, under the pins ``A_BIST_ADDR[3]``
+  (``net15679``) and ``A_ADDR[2]`` of its bottom edge: Metal1 0.91, Metal2 67.26, Metal3 134.61
+  and Metal4 44.63, 247.4 in all.
+
+Neither is seen by the kit's deck or by ``check_antennas``, which both passed on this GDS. The
+probe is not part of the flow, no repair was made for it, and the release 1.2 GDS was not read
+with it: a run on it was started and stopped to keep memory for sign-off. The SRAM input is the
+one well over the limit; a diode beside that pin, joined on Metal2, is the repair to try.
