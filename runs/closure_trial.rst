@@ -417,8 +417,8 @@ Sign-off's antenna group judges the routed database with OpenROAD's ``check_ante
 its DRC runs the kit's KLayout antenna deck, which gives a gate the credit of a diode anywhere
 on its net. During manufacture a diode that only a higher metal joins does not yet protect the
 gate while the lower metals are etched. As a probe, the kit's ``antenna.drc`` was run on
-release 1.1's ``final.gds`` (topcell ``bolus_chip``, KLayout in batch, one thread, 2 h 5 min,
-5.8 GB) in a copy that credits a diode only where it is joined at or below the layer being
+release 1.1's ``final.gds`` (topcell ``bolus_chip``, KLayout in batch, one thread, 2 h 6 min,
+6.0 GB peak) in a copy that credits a diode only where it is joined at or below the layer being
 judged (its ``has_diode`` term set to 0, and each layer's ratio set to 0 where a diode of more
 than 0.16 um2 is joined on that layer's net). It reports two gates, each as two polygons, under
 Ant.b (cumulative metal area to gate area, at most 200) on Metal3 and, being cumulative, on
