@@ -90,8 +90,14 @@ proc electrical_violators {} {
   return [lsort -unique $pins]
 }
 
-# A buffer beside the driver of a net takes all the net's loads, pad pins included.
+# A buffer beside the driver of a net takes all the net's loads, pad pins included. Its name
+# and its output net's start with a letter: the clean run of commit 8ab7020 named them after the
+# stage (5_3_eco_electrical_1), and sign-off's netlist reader stopped on the written Verilog,
+# which failed gatesim, equiv, rtl, structure, crossings, power and ir.
 proc buffer_beside_driver {net name} {
+  if {![regexp {^[A-Za-z_][A-Za-z0-9_]*$} $name]} {
+    error "ECO buffer name $name is not a Verilog identifier"
+  }
   global electrical_buffer
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -130,7 +136,7 @@ foreach pin [electrical_violators] {
 }
 set eco_buffers 0
 foreach net [dict values $eco_nets] {
-  buffer_beside_driver $net ${eco_to}_electrical_[incr eco_buffers]
+  buffer_beside_driver $net eco${eco_to}_electrical_[incr eco_buffers]
 }
 puts "ELECTRICAL $eco_buffers buffers beside the drivers of nets with a miss on routed wires"
 
@@ -169,7 +175,7 @@ proc long_wires_on_failing_paths {} {
 
 set setup_buffers 0
 foreach net [long_wires_on_failing_paths] {
-  buffer_beside_driver $net ${eco_to}_setup_[incr setup_buffers]
+  buffer_beside_driver $net eco${eco_to}_setup_[incr setup_buffers]
 }
 puts "SETUP $setup_buffers buffers beside logic cells that drive long wires on paths that miss setup"
 
