@@ -111,7 +111,14 @@ first review and R2-1 to R2-5 from the second.
        ends at 56 (63 as routed) with the same result (release_1_1.rst).
        Holding the SRAM read registers at their pins raised it to 425 at
        the middle channels and the detailed route kept three Metal5 shorts
-       (closure_trial.rst). Open until a global route has no overflow.
+       (closure_trial.rst). With all of Metal5 and 0.4 of Metal3 given to
+       the global router, the overflow was 0 as routed and 4 after the
+       repairs, all at the east column's middle channel mouth; that clean
+       run (commit 3ec4255) routed to 0 violations and passed DRC and LVS
+       but missed setup after its ECO, and the settings were not kept
+       (closure_trial.rst, global route layers). The clean run of commit
+       8ab7020 ends at 56, as release 1.1 (run_8ab7020.rst). Open until a
+       global route has no overflow.
    * - DR-9
      - March C- on all ten SRAMs at once draws about 107 mW in the macros,
        and the macro-field drop would be near 3%.

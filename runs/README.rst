@@ -147,3 +147,31 @@ corner. Area is the placed standard-cell area with the ten SRAMs.
      - 56
      - 0 router violations
      - not measured
+   * - `closure_trial <closure_trial.rst>`_ (long-wire buffers on failing paths, a fourth ECO
+       pass on a copy of release 1.1)
+     - ECO pass and sign-off's parasitics, electrical, slack and clocks groups
+     - +0.033 in func and mbist (sign-off, extracted)
+     - 0 (setup, sign-off)
+     - +0.047 (sign-off)
+     - 56
+     - 0 router violations
+     - not measured
+   * - `run_8ab7020 <run_8ab7020.rst>`_ (commit 8ab7020, ``make signoff`` from a clean clone)
+     - filled GDS and full sign-off with the decks; SIGNOFF FAIL (seven groups could not read
+       the netlist's ECO names), open goals
+     - +0.033 in func and mbist (sign-off, extracted)
+     - 0 (setup, sign-off)
+     - +0.047 (shift and mbist, fast, sign-off)
+     - 56
+     - 0 router violations, DRC and LVS pass
+     - 54.8% (``make utilization``)
+   * - `closure_trial <closure_trial.rst>`_ (global route layers, commit 3ec4255, ``make
+       signoff`` from a clean clone)
+     - filled GDS and full sign-off with the decks; slack failed, seven groups could not read the
+       netlist
+     - -0.243 in mbist, -0.085 in func (sign-off, extracted)
+     - 3 endpoints miss in mbist, 0.330 in all (setup, sign-off)
+     - +0.039 (shift, fast, sign-off)
+     - 4
+     - 0 router violations, DRC and LVS pass
+     - not measured

@@ -407,8 +407,28 @@ The whole stage with 0.4 and 0.0 on the same database::
 
 against 63, 50 and 56 and -3.066 / -0.748 ns on release 1.1. The 4 left are single tracks at
 the east column's middle channel mouth (x 2044.8 to 2109.6 um, y 1526 to 1591 um) on nets that
-the electrical repair rerouted. These adjustments are the flow's settings now; no detailed
-route has run with them on this copy.
+the electrical repair rerouted.
+
+Commit 3ec4255 made these the flow's settings, and its ``make signoff`` ran once from a clean
+clone (2026-12-24 21:13 UTC on, beside the clean run of 8ab7020, runs/run_8ab7020.rst). Its
+global route equalled the figures above. The detailed route took 47,016 violations after its
+first pass to 0 after the ninth (release 1.1: the fifth), and the antenna rounds ended at 0.
+The ECO passes read::
+
+   EXTRACTED func wns -0.420   SIZED -0.072   SETUP 4 buffers   ECO 114 cells, 230 nets
+   EXTRACTED func wns -0.146   SIZED +0.020                     ECO 12 cells, 37 nets
+   EXTRACTED func wns -0.096   SIZED +0.043                     ECO 2 cells, 14 nets
+   EXTRACTED func -0.085, mbist -0.243, shift +15.288; hold +0.039 at fast (after the third)
+
+Sign-off passed DRC, LVS (25 of 25), routing, antenna, electrical and clocks, and failed slack:
+func -0.085 ns from ``u_wobble_pll``'s ``nco_phase[1]`` to ``u_ld_output``'s ``ld_code[10]``,
+and mbist -0.243 ns from ``u_mbist_controller``'s ``bist_enable`` to ``u_buf1_ram2``'s
+``A_MEN`` (3 endpoints). The ECO repairs under the func constraints only, so a path that is
+timed in mbist alone is left as the extraction finds it; this is a gap of the ECO that the
+8ab7020 run did not meet only because its mbist paths had slack. The rtl, structure,
+crossings, equiv, gatesim, power and ir groups stopped on the netlist's names, as in that run.
+With the ECO closing timing in the 8ab7020 run and not here, the settings went back to 0.5 and
+0.15 (commit 0e67df4); the overflow of 56 stays open (DR-8).
 
 Stricter antenna reading of the release 1.1 GDS
 -----------------------------------------------

@@ -6,7 +6,7 @@ Bolus-ODC is the wobble, write-strategy and ECC controller chip of an archival D
 
     SIGNOFF OPEN bolus_chip (not signed off): 27 passed; open: slack, electrical, goals; not applicable: frozen, rebuilt, levels, record
 
-**The design is not signed off.** Every check that failed is on the pending list (signoff/pending): one setup path, six electrical pins and the laser-edge goals. DRC and LVS of the filled GDS pass, as do clocks, routing, antennas, power, IR drop, equivalence, gate-level simulation and every bench run. Release 1.0 (commit 757ea93, tag `v1.0`) ended in SIGNOFF FAIL on the port skew in shift, which 1.1 fixes. The run record is runs/release_1_1.rst; every figure below comes from that run unless its row names another.
+**The design is not signed off.** Every check that failed was on the release's pending list (signoff/pending at 7b18f9a): one setup path, six electrical pins and the laser-edge goals. The current pending list keeps only the laser-edge goals, since the clean run of 8ab7020 passed slack and electrical (see the end of this page). DRC and LVS of the filled GDS pass, as do clocks, routing, antennas, power, IR drop, equivalence, gate-level simulation and every bench run. Release 1.0 (commit 757ea93, tag `v1.0`) ended in SIGNOFF FAIL on the port skew in shift, which 1.1 fixes. The run record is runs/release_1_1.rst; every figure below comes from that run unless its row names another.
 
 ![release GDS](runs/layout.png)
 
@@ -59,7 +59,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/bolus_chip.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check (which also fails a chain crossing between clock trees without a lockup latch), the constraint check on an SDC that stops part way, the four-state reset check on the synthesized netlist, the probe bench, and each own check once on a bad input that it must reject.
 
-Flow targets: `make synth`, `make place`, `make cts`, `make route` (global route with repair in each mode, detailed route, and two ECO passes, each on the extraction of the database before it, also alone as `make eco`), `make gds`, and `make trial-timing BUILD=<folder>` for judging an RTL change at global placement. `make signoff` rebuilds everything from a clean checkout to the filled GDS, runs `signoff run signoff/bolus_chip.toml --record` and then the own checks on the final database. From a clean checkout it takes about 3 h on this machine (2 h 59 min for release 1.1): about two hours of flow, then an hour of sign-off, whose DRC and LVS decks take about an hour each side by side. While working we run the sign-off in groups with `--only` and an `--out` of their own. The sign-off leaves out the kit's extra DRC rules (`decks.extra_rules = false` in signoff/bolus_chip.toml), as a design of over 10,000 cells does; on the first full pass they ran 3 h 21 min in one thread and found nothing. Own checks: `make scan-shift`, `make four-state`, `make probe-bench`, `make current-density`, `make ir-map`, `make utilization`, `make port-skew`, each with a `test-` target on a bad input, and `make test-eco`, an ECO whose route is cut short. Hand-off, from the final database: `make handoff` (GDS, abstract LEF, Liberty models and SPEF at three corners, netlists, the SDC of each mode, each read back), `make pinout` (rewrites doc/pinout.rst), `make mbist-final` (the bench's MBIST run on the final netlist) and their `test-` targets. Make `build/` a link to a cache folder before a long run.
+Flow targets: `make synth`, `make place`, `make cts`, `make route` (global route with repair in each mode, detailed route, and three ECO passes, each on the extraction of the database before it, also alone as `make eco`), `make gds`, and `make trial-timing BUILD=<folder>` for judging an RTL change at global placement. `make signoff` rebuilds everything from a clean checkout to the filled GDS, runs `signoff run signoff/bolus_chip.toml --record` and then the own checks on the final database. From a clean checkout it takes about 3 h on this machine (2 h 59 min for release 1.1): about two hours of flow, then an hour of sign-off, whose DRC and LVS decks take about an hour each side by side. While working we run the sign-off in groups with `--only` and an `--out` of their own. The sign-off leaves out the kit's extra DRC rules (`decks.extra_rules = false` in signoff/bolus_chip.toml), as a design of over 10,000 cells does; on the first full pass they ran 3 h 21 min in one thread and found nothing. Own checks: `make scan-shift`, `make four-state`, `make probe-bench`, `make current-density`, `make ir-map`, `make utilization`, `make port-skew`, each with a `test-` target on a bad input, and `make test-eco`, an ECO whose route is cut short. Hand-off, from the final database: `make handoff` (GDS, abstract LEF, Liberty models and SPEF at three corners, netlists, the SDC of each mode, each read back), `make pinout` (rewrites doc/pinout.rst), `make mbist-final` (the bench's MBIST run on the final netlist) and their `test-` targets. Make `build/` a link to a cache folder before a long run.
 
 ## Layout of the repository
 
@@ -80,10 +80,10 @@ Flow targets: `make synth`, `make place`, `make cts`, `make route` (global route
 
 Closed: the full-size RTL of every unit at 4 PO lanes, pipelined for 106 MHz, the reference model and top testbench with mutants and coverage in CI, a probe bench for checks inside the chip, the constraints by mode with the tester's shift timing, planted project faults, and the flow from synthesis to the filled GDS by make, with a constructed clock tree, repair on global routes in every mode and an ECO on the routed database. On release 1.1 sign-off passes 27 groups, DRC, LVS and clocks among them, with no antenna, no router violation and hold met in every mode and corner, and the own checks pass.
 
-Open on release 1.1 (signoff/pending has a row for each, with its figure and cause):
+Open on release 1.1 (its pending list had a row for each, with its figure and cause):
 - **Setup.** -0.445 ns at slow in func and mbist in the PO syndrome (`lane_last[0]` to `hold[473]`), through two fanout buffers that the ECO added and that came out on about 225 fF each once routed: the ECO judged them on global routes. A second ECO pass on a copy of this database brings it to -0.027 ns at sign-off, on the SRAM read path from `u_buf0_ram3`'s `A_DOUT[4]`, whose access alone is 7.75 ns of the 9.434 ns period.
 - **Electrical rules.** 4 `A_DOUT` pins up to 5.7 fF over the kit's 64 fF and one `xnor2_1` net 22 ps over its 2.507 ns slew limit, at slow only. The ECO's electrical repair plans on placement Steiner trees, by which these are within limits.
 - **Laser edges.** The laser run's edge error is above T/16 at 2.4x, 4x and 8x. The 16-bit slot code at 26.5 MHz cannot carry the multipulse strategy's edges at these speeds (doc/plan.rst, doc/design_review.rst CR-1), which is a conflict within the requirements.
 - **Mutants.** Nine survivors of the top bench: two are caught by the probe bench, four are equivalent in legal use and three change only what the specification leaves open (doc/plan.rst).
 
-After release 1.1 the flow runs the ECO twice, the second pass on the first's extraction, and each pass ends by buffering every net whose routed wire misses slew or capacitance. Both were tried on a copy of the release database and judged by sign-off's parasitics, electrical and slack groups: setup -0.027 ns on the SRAM read path from `u_buf0_ram3`'s `A_DOUT[4]`, and every electrical item passes. Two further steps were tried and are not in the default flow: holding each SRAM's `rdata` registers at its `A_DOUT` pins (setting `sram_read_registers`, off), which gave the read paths more than 0.5 ns of slack and closed setup in the ECO, but raised the global route's overflow from 56 to 425 and left three Metal5 shorts of a clock net over an SRAM, which stopped the flow; and clock nets below Metal5 against those shorts (runs/closure_trial.rst, trials p9 and p10). No `make signoff` has run with these ECO changes, so the figures above remain those of release 1.1; on the next full run the electrical row of signoff/pending must go if that group passes, as sign-off fails a row under which nothing fails.
+After release 1.1 the ECO runs three times, each pass on the extraction of the one before, and each pass ends by buffering every net whose routed wire misses slew or capacitance and every logic cell that drives more than 100 fF of wire on a path that still misses setup. The clean `make signoff` of commit 8ab7020, which has these changes, took 3 h 18 min and met setup at +0.033 ns (the `u_buf0_ram3` read path) and hold at +0.047 ns in every mode and corner, passed every electrical and clocks item, DRC and LVS, and left only the laser goals open among the groups that judge the layout. It still ended in SIGNOFF FAIL: the ECO had named its new cells after the stage (`5_3_eco_electrical_1`), which is not a Verilog identifier, so the rtl, structure, crossings, equiv, gatesim, power and ir groups, scan shift and the four-state check could not read `final.v`. The flow now names them with a leading letter and stops on a name that is not an identifier (commit ee4daba); on a copy of that run's database with the 7 cells and 7 nets renamed, those groups and checks were run again (runs/run_8ab7020.rst). No clean run of the current commit has been made, so release 1.1 stays the latest release and the figures above remain its own. A second clean run (commit 3ec4255) gave the global router all of Metal5 and 0.4 of Metal3, which took the overflow from 56 to 4 and still routed clean through DRC and LVS, but it missed setup after its ECO (func -0.085 ns, mbist -0.243 ns, the ECO repairing under func alone), so those settings were not kept (runs/closure_trial.rst). Earlier trials, the read registers at the SRAM pins among them, are in the same record.
