@@ -32,7 +32,10 @@ and so on, and a Verilog identifier cannot begin with a digit. The own checks th
 same netlist (scan shift, four-state) failed to compile for the same reason, and current
 density and the IR map found no IR solution, since the ir group had not made one. The flow now
 gives these cells names that begin with a letter and stops on a name that is not an identifier
-(``flow/eco.tcl``, commit ee4daba).
+(``flow/eco.tcl``, commit ee4daba). That guard was run alone in ``tclsh`` on the name
+``5_3_eco_electrical_1``, which it rejected ("ECO buffer name 5_3_eco_electrical_1 is not a
+Verilog identifier"), and on ``eco5_3_eco_electrical_1``, which it let through; it has not yet
+run inside a full ECO.
 
 Stages
 ------
