@@ -9,17 +9,19 @@ source flow/common.tcl
 # second pass's reroutes leave; a pass that finds nothing to repair adds or resizes no cell.
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_route"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
+# The mode whose constraints the pass reads and repairs (ECO_MODE, func unless set).
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 load_checkpoint $build_dir/$eco_from.odb
 set_dont_use $dont_use_cells
 set_route_adjustments
 
 # EXTRACTED PARASITICS
 set ::clock_tree_built 1
-read_constraints func
+read_constraints $eco_mode
 skip_forwarded_hold
 set_propagated_clock [all_clocks]
 read_extracted $eco_from
-print_mode_slack EXTRACTED func
+print_mode_slack EXTRACTED $eco_mode
 report_electrical
 
 # ECO START
@@ -60,13 +62,13 @@ report_electrical
 free_scan_enable
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
-print_mode_slack SIZED func
+print_mode_slack SIZED $eco_mode
 
 # BUFFERS
 # Only where sizing left a path short, and for hold.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
-print_mode_slack REPAIRED func
+print_mode_slack REPAIRED $eco_mode
 
 # ELECTRICAL MISSES ON ROUTED WIRES
 # repair_design plans its buffers on the placement's Steiner trees, so a net whose routed wire is

@@ -455,3 +455,35 @@ Neither is seen by the kit's deck or by ``check_antennas``, which both passed on
 probe is not part of the flow, no repair was made for it, and the release 1.2 GDS was not read
 with it: a run on it was started and stopped to keep memory for sign-off. The SRAM input is the
 one well over the limit; a diode beside that pin, joined on Metal2, is the repair to try.
+
+ECO in mbist
+------------
+
+The ECO reads and repairs the func constraints only, which left the clean run of 3ec4255 with
+mbist -0.243 ns from ``bist_enable`` to ``u_buf1_ram2``'s ``A_MEN``, a path timed in mbist
+alone. ``flow/eco.tcl`` now takes the mode from ``ECO_MODE`` (func unless set); the make
+stages do not set it, so the flow is unchanged. On a copy of that run's ``5_5_eco`` database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - on entry (extracted)
+     - after sizing (estimate)
+     - after it (extracted)
+   * - mbist, 5_5 to 5_6
+     - mbist -0.243
+     - mbist +0.043; 2 cells, 14 nets, 0 DRC
+     - func -0.036, mbist -0.036
+   * - func, 5_6 to 5_7
+     - func -0.036
+     - func +0.043; 1 cell, 7 nets, 0 DRC
+     - func -0.053, mbist -0.053
+
+The mbist pass closed the BIST path, and its resizing took the func path from
+``u_wobble_pll``'s ``nco_phase[1]`` to ``ld_code[10]`` from -0.085 to -0.036 ns. The func pass
+after it then estimated +0.043 ns on the global routes of the nets it changed and read -0.053 ns
+once they were routed and extracted: on this path each pass's estimate misses its extraction
+by about 0.09 ns, so further passes do not converge. An mbist pass is the right addition for
+the mbist-only paths; the ld_code path needs its own cause found (where its rerouted nets go),
+not more passes. Sign-off was not run on these databases.
