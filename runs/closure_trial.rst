@@ -452,7 +452,7 @@ every layer above:
   and Metal4 44.63, 247.4 in all.
 
 Neither is seen by the kit's deck or by ``check_antennas``, which both passed on this GDS. The
-probe is not part of the flow, no repair was made for it, and the release 1.2 GDS was not read
+probe is not part of the flow, no repair was made for it, and the GDS of the 8ab7020 run was not read
 with it: a run on it was started and stopped to keep memory for sign-off. The SRAM input is the
 one well over the limit; a diode beside that pin, joined on Metal2, is the repair to try.
 
