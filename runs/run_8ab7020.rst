@@ -11,8 +11,8 @@ laser-edge goals. Its ``make signoff`` ran once from a clean clone of that commi
 - Environment: ``env -i`` with only ``PATH``, an empty ``HOME``, ``PDK_ROOT=/opt/pdk``,
   ``FLOW_HOME=/opt/orfs/flow`` and ``PYTHON_EXE``; ``bash scripts/install.sh``, then
   ``/usr/bin/time -v make signoff``.
-- Machine: 15 cores and 48 GB, shared during the run with a second clean run (commit 3ec4255,
-  below), a global-route trial and an antenna probe (runs/closure_trial.rst).
+- Machine: 15 cores and 48 GB, shared during the run with a second clean run (commit 3ec4255),
+  a global-route trial and an antenna probe (all in runs/closure_trial.rst).
 - Start 2026-12-24 20:54:28 UTC, end 2026-12-25 00:12 UTC: **3 h 17 min 34 s** wall clock,
   15.4 GB peak memory. Make exited with status 2.
 
