@@ -267,7 +267,7 @@ NETLIST ?= $(BUILD)/final.v
 SCAN_SHIFT_DIR ?= $(BUILD)/scan_shift
 FOUR_STATE_DIR ?= $(BUILD)/four_state
 
-.PHONY: scan-shift test-scan-shift four-state test-four-state probe-bench test-probe-bench
+.PHONY: scan-shift test-scan-shift four-state test-four-state probe-bench test-probe-bench sram-guard test-sram-guard
 
 scan-shift:
 	python3 scripts/scan_shift.py $(NETLIST) --out $(SCAN_SHIFT_DIR)
@@ -291,6 +291,29 @@ probe-bench:
 
 test-probe-bench:
 	tests/probe/run_bad_case.sh $(PROBE_DIR)_bad_case
+
+# The SRAM wrapper's BIST enable guard on its own. The unit Makefile runs in its own folder, so
+# its build folder must not be relative.
+SRAM_GUARD_DIR ?= $(abspath build/unit/buffer)
+SRAM_GUARD_FAULTS := sram_guard_first_term sram_guard_second_term
+sram-guard:
+	$(MAKE) -C tests/unit/buffer guard BUILD_DIR=$(SRAM_GUARD_DIR)
+
+# Each planted fault goes into a copy of rtl/ and must stop the bench with its own FAIL line. A
+# build that fails is reported as such and fails the target.
+test-sram-guard:
+	for fault in $(SRAM_GUARD_FAULTS); do \
+	  dir=$(SRAM_GUARD_DIR)/guard_faults/$$fault; \
+	  rm -rf $$dir && mkdir -p $$dir/copy && cp -r rtl $$dir/copy/ || exit 1; \
+	  patch -d $$dir/copy -p1 < tests/faults/$$fault.patch > /dev/null || { echo "$$fault: patch failed"; exit 1; }; \
+	  $(MAKE) -C tests/unit/buffer $$dir/guard/Vsram_guard_tb RTL_DIR=$$dir/copy/rtl BUILD_DIR=$$dir \
+	    > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; echo "$$fault: build failed"; exit 1; }; \
+	  $$dir/guard/Vsram_guard_tb > $$dir/run.log 2>&1 && \
+	    { tail -n 3 $$dir/run.log; echo "$$fault: the guard bench passed"; exit 1; }; \
+	  grep "^SRAM GUARD FAIL" $$dir/run.log || \
+	    { tail -n 5 $$dir/run.log; echo "$$fault: the guard bench failed without SRAM GUARD FAIL"; exit 1; }; \
+	done
+	@echo "sram guard bench: both planted faults caught"
 
 # FULL SIGN-OFF
 # Every stage from a clean checkout to the filled GDS, then the sign-off command with its

@@ -139,9 +139,18 @@ first review and R2-1 to R2-5 from the second.
        and A_BIST_CLK.
      - bench run mbist (a start refused in traffic, MBIST ended and the read
        path released in mid-traffic) and the planted fault
-       ``mbist_start_in_traffic``. The wrapper's guard cycle is not tested:
-       with the guard removed every run still passes, because the kit's
-       SRAM model does not check accesses next to an ``A_BIST_EN`` change.
+       ``mbist_start_in_traffic``. The kit's SRAM model does not check
+       accesses next to an ``A_BIST_EN`` change, so the probe bench checks
+       each macro's pins for them (``sram_guard_check``). With the
+       wrapper's guard removed alone, every run still passes that check,
+       because the MBIST controller waits three cycles after selecting a
+       macro; with that wait removed as well
+       (``tests/faults/sram_guard_removed.patch``) it fails at the first
+       macro (``make test-probe-bench``). The wrapper's own bench
+       (``make sram-guard``) holds both enables high while it toggles
+       ``bist_en``, and checks the macro pins at every edge: 927 checks
+       pass, and with either term of the guard removed it fails at the
+       first change (``make test-sram-guard``).
    * - DR-11
      - Cell area was taken as 0.6 mm2, and with 7,000 scan flops it is about
        0.72 mm2.

@@ -1477,7 +1477,11 @@ as well (``tests/faults/sram_guard_removed.patch``), the check fails at the
 first macro. ``make test-probe-bench`` runs that case, and the two faults
 above for the write-back pace and wobble sum checks, each in the probe run
 where its check applies. No fault is planted for the crossing or structure
-checks yet.
+checks yet. The guard itself has a bench of its own on the wrapper
+(``tests/unit/buffer/sram_guard_tb.sv``), which toggles ``bist_en`` with
+both enables held high and checks the macro pins at every edge. With
+either term of the guard removed it fails at the first change
+(``make test-sram-guard``).
 
 Flow
 ----

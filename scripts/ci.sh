@@ -39,6 +39,8 @@ step "four-state reset check on the synthesized netlist" make four-state
 step "four-state check on a run without reset" make test-four-state
 step "probe bench, with its listed misses" make probe-bench
 step "probe bench checks on planted faults" make test-probe-bench
+step "SRAM guard unit bench" make sram-guard
+step "SRAM guard bench on planted faults" make test-sram-guard
 step "current density check on good and bad inputs" make test-current-density
 step "IR drop map on good and bad inputs" make test-ir-map
 step "port skew and utilization scripts on bad inputs" make test-port-skew

@@ -18,9 +18,9 @@ KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: all address_map buffer clocking clean
+.PHONY: all address_map buffer clocking guard clean
 
-all: address_map clocking buffer
+all: address_map clocking buffer guard
 
 $(BUILD_DIR)/map/Vaddress_map_tb: $(RTL_DIR)/bolus_buffer_pkg.sv address_map_tb.sv
 	mkdir -p $(BUILD_DIR)/map
@@ -40,6 +40,13 @@ $(BUILD_DIR)/clocking/Vclocking_tb: $(CLOCKING) clocking_tb.sv
 	mkdir -p $(BUILD_DIR)/clocking
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module clocking_tb -Mdir $(BUILD_DIR)/clocking $(CLOCKING) $(KIT_MODELS) clocking_tb.sv
 
+GUARD = $(RTL_DIR)/clock_gate.sv \
+        $(RTL_DIR)/sram_1024x64.sv
+
+$(BUILD_DIR)/guard/Vsram_guard_tb: $(GUARD) sram_guard_tb.sv
+	mkdir -p $(BUILD_DIR)/guard
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module sram_guard_tb -Mdir $(BUILD_DIR)/guard $(GUARD) $(KIT_MODELS) sram_guard_tb.sv
+
 clocking: $(BUILD_DIR)/clocking/Vclocking_tb
 	$<
 
@@ -47,6 +54,9 @@ address_map: $(BUILD_DIR)/map/Vaddress_map_tb
 	$<
 
 buffer: $(BUILD_DIR)/buffer/Vecc_buffer_tb
+	$<
+
+guard: $(BUILD_DIR)/guard/Vsram_guard_tb
 	$<
 
 clean:
