@@ -117,8 +117,9 @@ first review and R2-1 to R2-5 from the second.
        run (commit 3ec4255) routed to 0 violations and passed DRC and LVS
        but missed setup after its ECO, and the settings were not kept
        (closure_trial.rst, global route layers). The clean run of commit
-       8ab7020 ends at 56, as release 1.1 (run_8ab7020.rst). Open until a
-       global route has no overflow.
+       8ab7020 ends at 56, as release 1.1 (run_8ab7020.rst), and so does
+       release 1.2 (release_1_2.rst). Open until a global route has no
+       overflow.
    * - DR-9
      - March C- on all ten SRAMs at once draws about 107 mW in the macros,
        and the macro-field drop would be near 3%.

@@ -1432,7 +1432,9 @@ that the specification leaves open:
   ``bist_en_q``): no access comes near a change of a macro's BIST enable.
   MBIST starts only with the read path in reset, the controller waits after
   selecting each macro, and fill is offered only once the BIST enable has
-  fallen, a few cycles after the last macro's.
+  fallen, a few cycles after the last macro's. The wrapper's own bench
+  (``make sram-guard``) fails on this mutant at the first change of
+  ``bist_en``, but sign-off's draw runs the top-level testbench only.
 - ``pi_decoder`` decode end without waiting for reads in flight (the case
   item of ``DECODE_FINISH`` no longer matches, so the state returns to idle at
   once): those reads return five cycles after their grant, or a few cycles

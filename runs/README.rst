@@ -175,3 +175,11 @@ corner. Area is the placed standard-cell area with the ten SRAMs.
      - 4
      - 0 router violations, DRC and LVS pass
      - not measured
+   * - `release_1_2 <release_1_2.rst>`_ (commit 9be506a, ``make signoff`` from a clean clone)
+     - filled GDS and full sign-off with the decks; SIGNOFF OPEN (goals only)
+     - +0.033 in func and mbist (sign-off, extracted)
+     - 0 (setup, sign-off)
+     - +0.047 (shift and mbist, fast, sign-off)
+     - 56
+     - 0 router violations, DRC and LVS pass
+     - 54.8% (``make utilization``)

@@ -1,6 +1,24 @@
 Hand-off views of the release database
 ======================================
 
+Release 1.2
+~~~~~~~~~~~
+
+The same targets ran on release 1.2's database (commit 9be506a, runs/release_1_2.rst), in its
+clean checkout with its empty HOME, after its ``make signoff``:
+
+- ``make handoff`` passed in 15 min 40 s (05:12 to 05:28 UTC, beside the sign-off of a second
+  clean run). The read-backs give ``NETLIST bolus_chip.v 99330 instances, 98954 nets, 10
+  SRAMs``, the abstract 3455.0 by 3455.0 um with 76 signal and 4 supply pins, 77 drivers
+  without parasitics and none of them with a load, and slack on the written SPEF and SDC equal
+  to sign-off's: func and mbist setup +0.0325 ns at slow, hold +0.0467 ns at fast in shift and
+  mbist. The timing models order by corner, clock to ``ld_code[0]`` 8.389, 5.173 and 3.523 ns.
+- ``make test-handoff``: every bad case caught.
+- ``make mbist-final``: ``MBIST_PASS 03ff MBIST_FAIL 0000``, all ten SRAMs, at zero delay
+  with the kit's behavioural SRAM model; ``make test-mbist-final`` caught the stuck bit in
+  ``u_buf1_ram2``.
+- ``make pinout`` wrote doc/pinout.rst unchanged (92 pads).
+
 Release 1.1
 ~~~~~~~~~~~
 
