@@ -106,6 +106,12 @@ module sram_guard_tb;
     end
   endtask
 
+  task automatic request_phase(string name, bit next_men, bit next_bist_men, bit next_ren, bit next_wen);
+    phase = name;
+    toggle_pattern(next_men, next_bist_men, next_ren, next_wen);
+    repeat (4) drive(bist_en, next_men, next_bist_men, next_ren, next_wen);
+  endtask
+
   // CHECKS
   int checks = 0;
   int macro_edges = 0;
@@ -184,25 +190,11 @@ module sram_guard_tb;
     rst_n = 1'b1;
     repeat (3) drive(1'b0, 1'b0, 1'b0, 1'b0, 1'b0);
 
-    phase = "read requests";
-    toggle_pattern(1'b1, 1'b1, 1'b1, 1'b0);
-    repeat (4) drive(bist_en, 1'b1, 1'b1, 1'b1, 1'b0);
-
-    phase = "write requests";
-    toggle_pattern(1'b1, 1'b1, 1'b0, 1'b1);
-    repeat (4) drive(bist_en, 1'b1, 1'b1, 1'b0, 1'b1);
-
-    phase = "men only";
-    toggle_pattern(1'b1, 1'b0, 1'b1, 1'b0);
-    repeat (4) drive(bist_en, 1'b1, 1'b0, 1'b1, 1'b0);
-
-    phase = "bist_men only";
-    toggle_pattern(1'b0, 1'b1, 1'b1, 1'b0);
-    repeat (4) drive(bist_en, 1'b0, 1'b1, 1'b1, 1'b0);
-
-    phase = "idle requests";
-    toggle_pattern(1'b0, 1'b0, 1'b0, 1'b0);
-    repeat (4) drive(bist_en, 1'b0, 1'b0, 1'b0, 1'b0);
+    request_phase("read requests", 1'b1, 1'b1, 1'b1, 1'b0);
+    request_phase("write requests", 1'b1, 1'b1, 1'b0, 1'b1);
+    request_phase("men only", 1'b1, 1'b0, 1'b1, 1'b0);
+    request_phase("bist_men only", 1'b0, 1'b1, 1'b1, 1'b0);
+    request_phase("idle requests", 1'b0, 1'b0, 1'b0, 1'b0);
 
     // random requests, with bist_en toggling in about one cycle of three
     phase = "random";
