@@ -106,7 +106,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(call stamp,flow/cts.tcl flow/settings
 # The global route stage repairs in func, then repairs hold in mbist and in shift, each mode in a
 # session of its own, and reports func and mbist again on the result.
 route: $(BUILD)/final.odb
-eco: $(BUILD)/5_5_eco.odb
+eco: $(BUILD)/5_6_eco.odb
 
 $(BUILD)/5_1_1_grt.odb: $(BUILD)/4_cts.odb $(call stamp,flow/global_route.tcl flow/settings/route.tcl flow/settings/repair.tcl)
 	$(OPENROAD) -log $(BUILD)/5_1_1_grt.log flow/global_route.tcl > /dev/null
@@ -137,23 +137,30 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb \
 	EXTRACT_FROM=5_3_eco $(OPENROAD) -log $(BUILD)/5_3_extract_eco.log flow/extract.tcl > /dev/null
 	@grep -hE "^(EXTRACTED|ELECTRICAL|SIZED|REPAIRED|SETUP|ECO) " $(BUILD)/5_3_eco.log
 
-# The second and third passes, each on the extraction of the pass before it, and the report of
-# every mode on the third.
+# The second, third and fourth passes, each on the extraction of the pass before it, and the
+# report of every mode on the fourth. The third repairs in mbist, whose BIST paths no func pass
+# sees; the fourth repairs in func again.
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb
 	ECO_FROM=5_3_eco ECO_TO=5_4_eco $(OPENROAD_ROUTE) -log $(BUILD)/5_4_eco.log flow/eco.tcl > /dev/null || \
 	  { grep "FAIL" $(BUILD)/5_4_eco.log; exit 1; }
 	EXTRACT_FROM=5_4_eco $(OPENROAD) -log $(BUILD)/5_4_extract_eco.log flow/extract.tcl > /dev/null
 	@grep -hE "^(EXTRACTED|ELECTRICAL|SIZED|REPAIRED|SETUP|ECO) " $(BUILD)/5_4_eco.log
 
-$(BUILD)/5_5_eco.odb: $(BUILD)/5_4_eco.odb $(call stamp,flow/mode_timing.tcl)
-	ECO_FROM=5_4_eco ECO_TO=5_5_eco $(OPENROAD_ROUTE) -log $(BUILD)/5_5_eco.log flow/eco.tcl > /dev/null || \
-	  { grep "FAIL" $(BUILD)/5_5_eco.log; exit 1; }
+$(BUILD)/5_5_eco.odb: $(BUILD)/5_4_eco.odb
+	ECO_MODE=mbist ECO_FROM=5_4_eco ECO_TO=5_5_eco $(OPENROAD_ROUTE) -log $(BUILD)/5_5_eco.log flow/eco.tcl \
+	  > /dev/null || { grep "FAIL" $(BUILD)/5_5_eco.log; exit 1; }
 	EXTRACT_FROM=5_5_eco $(OPENROAD) -log $(BUILD)/5_5_extract_eco.log flow/extract.tcl > /dev/null
+	@grep -hE "^(EXTRACTED|ELECTRICAL|SIZED|REPAIRED|SETUP|ECO) " $(BUILD)/5_5_eco.log
+
+$(BUILD)/5_6_eco.odb: $(BUILD)/5_5_eco.odb $(call stamp,flow/mode_timing.tcl)
+	ECO_FROM=5_5_eco ECO_TO=5_6_eco $(OPENROAD_ROUTE) -log $(BUILD)/5_6_eco.log flow/eco.tcl > /dev/null || \
+	  { grep "FAIL" $(BUILD)/5_6_eco.log; exit 1; }
+	EXTRACT_FROM=5_6_eco $(OPENROAD) -log $(BUILD)/5_6_extract_eco.log flow/extract.tcl > /dev/null
 	for mode in func mbist shift; do \
-	  TIMING_MODE=$$mode TIMING_FROM=5_5_eco TIMING_SPEF=5_5_eco $(OPENROAD) -log $(BUILD)/5_5_timing_$$mode.log \
+	  TIMING_MODE=$$mode TIMING_FROM=5_6_eco TIMING_SPEF=5_6_eco $(OPENROAD) -log $(BUILD)/5_6_timing_$$mode.log \
 	    flow/mode_timing.tcl > /dev/null || exit 1; \
 	done
-	@grep -hE "^(EXTRACTED|ELECTRICAL|SIZED|REPAIRED|SETUP|ECO) " $(BUILD)/5_5_eco.log $(BUILD)/5_5_timing_*.log
+	@grep -hE "^(EXTRACTED|ELECTRICAL|SIZED|REPAIRED|SETUP|ECO) " $(BUILD)/5_6_eco.log $(BUILD)/5_6_timing_*.log
 
 # An ECO whose detailed route is cut short after one pass must stop with its FAIL line.
 test-eco: $(BUILD)/5_2_route.odb
@@ -165,7 +172,7 @@ test-eco: $(BUILD)/5_2_route.odb
 	! BUILD_DIR=$(BUILD)/eco_test ROUTE_ITERATIONS=1 $(OPENROAD) -log $(BUILD)/eco_test/eco.log flow/eco.tcl > /dev/null
 	grep "^FAIL the ECO route ends with" $(BUILD)/eco_test/eco.log
 
-$(BUILD)/final.odb: $(BUILD)/5_5_eco.odb $(call stamp,flow/finish.tcl)
+$(BUILD)/final.odb: $(BUILD)/5_6_eco.odb $(call stamp,flow/finish.tcl)
 	$(OPENROAD) -log $(BUILD)/6_finish.log flow/finish.tcl > /dev/null
 
 # GDS

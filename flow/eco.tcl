@@ -1,6 +1,7 @@
 source flow/common.tcl
-# The ECO runs three times, each pass on the extraction of the database before it: from
-# 5_2_route to 5_3_eco, then to 5_4_eco and 5_5_eco (ECO_FROM and ECO_TO). A pass judges the nets
+# The ECO runs four times, each pass on the extraction of the database before it: from
+# 5_2_route to 5_3_eco, then to 5_4_eco, 5_5_eco and 5_6_eco (ECO_FROM and ECO_TO). The third
+# pass repairs in mbist, the others in func (ECO_MODE). A pass judges the nets
 # that it reroutes on their global routes until the next extraction. On the clean run of commit
 # 7b18f9a those routes came out longer once detailed: the first pass had sized to -0.028 ns and
 # its extraction read -0.445 ns (u_po_syndrome, lane_last[0] to hold[473]). A second pass on that
@@ -148,14 +149,17 @@ puts "ELECTRICAL $eco_buffers buffers beside the drivers of nets with a miss on 
 # routed wire, 618 um to the o21ai_1 ahead of the rdata register, at 0.72 ns and a 0.93 ns slew.
 # The kit has no larger nand2, and repair_timing's rebuffering left that net as it was. Each
 # logic cell on a path that still misses setup at slow, and that drives more wire than
-# $setup_wire_cap, gets a buffer beside it that takes all its loads, as above. Buffers are left
+# $setup_wire_cap, gets a buffer beside it that takes all its loads, as above. A path counts as
+# failing below $setup_wire_slack, not below 0: on a copy of commit 3ec4255's run a func pass
+# estimated +0.043 ns and read -0.053 ns once routed and extracted, with an o21ai_1 taking
+# 1.45 ns to drive its wire on that path (nco_phase[1] to ld_code[10]). Buffers are left
 # to sizing and pad cells to the board. The walk along a path ends at its startpoint's output,
 # whose function is empty (a macro) or a register's state.
 proc long_wires_on_failing_paths {} {
-  global setup_wire_cap
+  global setup_wire_cap setup_wire_slack
   set scene [sta::find_scene slow]
   set nets [dict create]
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_wire_slack -group_path_count 1000 \
       -endpoint_path_count 1 -sort_by_slack] {
     foreach pin [[$path_end path] pins] {
       if {![$pin is_driver]} continue
@@ -179,7 +183,7 @@ set setup_buffers 0
 foreach net [long_wires_on_failing_paths] {
   buffer_beside_driver $net eco${eco_to}_setup_[incr setup_buffers]
 }
-puts "SETUP $setup_buffers buffers beside logic cells that drive long wires on paths that miss setup"
+puts "SETUP $setup_buffers buffers beside logic cells that drive long wires on paths under $setup_wire_slack ns"
 
 # PLACEMENT OF CHANGED CELLS
 # Every other cell is locked, so that only new and resized cells move.

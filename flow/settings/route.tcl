@@ -1,9 +1,11 @@
 # ROUTING
-# All of Metal5 and 0.4 of Metal3 took the global route's overflow from 63 to 0 as routed and
-# to 4 after the repairs, but the clean run of that setting (commit 3ec4255) missed setup after
-# its ECO in func and mbist, where the run of these settings met it, so the settings stay
-# (closure_trial.rst, global route layers).
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal5 carries no pin access, so the global router gets all its tracks, and Metal3 gets 0.4:
+# with 0.5 and 0.15 the global route of release 1.1 ended at an overflow of 63, horizontal, on
+# Metal5 (49) and Metal3 (14), at the mouths of the middle channels beside the spine. With 0.4
+# and 0.0 the clean run of commit 3ec4255 routed with no overflow and 4 after the repairs; it
+# missed setup after an ECO that repaired in func alone (closure_trial.rst, global route
+# layers), which the ECO's mbist pass and its long-wire margin now address (flow/eco.tcl).
+set layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.0}
 # The spine between the macro columns carries the north-south traffic of all ten SRAMs, and the
 # global route's overflow there was vertical (Metal2 and Metal4), so the spine keeps more of
 # its vertical tracks. SPINE_ADJUSTMENTS overrides the list for experiments.
