@@ -118,8 +118,10 @@ first review and R2-1 to R2-5 from the second.
        but missed setup after its ECO, and the settings were not kept
        (closure_trial.rst, global route layers). The clean run of commit
        8ab7020 ends at 56, as release 1.1 (run_8ab7020.rst), and so does
-       release 1.2 (release_1_2.rst). Open until a global route has no
-       overflow.
+       release 1.2 (release_1_2.rst). Commit 9b22404 takes those settings
+       again with an mbist ECO pass, and its clean run routed with 0 as
+       routed and 4 after the repairs, and met timing (run_9b22404.rst).
+       Open until a global route has no overflow after its repairs.
    * - DR-9
      - March C- on all ten SRAMs at once draws about 107 mW in the macros,
        and the macro-field drop would be near 3%.

@@ -6,8 +6,8 @@ source flow/common.tcl
 # 7b18f9a those routes came out longer once detailed: the first pass had sized to -0.028 ns and
 # its extraction read -0.445 ns (u_po_syndrome, lane_last[0] to hold[473]). A second pass on that
 # extraction, on a copy of the run's database, changed 5 cells and 12 nets, and its own
-# extraction read -0.027 ns, as the pass had estimated. The third pass is there for what the
-# second pass's reroutes leave; a pass that finds nothing to repair adds or resizes no cell.
+# extraction read -0.027 ns, as the pass had estimated. The later passes are there for what the
+# earlier passes' reroutes leave; a pass that finds nothing to repair adds or resizes no cell.
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_route"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
 # The mode whose constraints the pass reads and repairs (ECO_MODE, func unless set).

@@ -183,3 +183,12 @@ corner. Area is the placed standard-cell area with the ten SRAMs.
      - 56
      - 0 router violations, DRC and LVS pass
      - 54.8% (``make utilization``)
+   * - `run_9b22404 <run_9b22404.rst>`_ (commit 9b22404, ``make signoff`` from a clean clone,
+       sign-off run again after the first was killed)
+     - filled GDS and full sign-off with the decks; SIGNOFF OPEN (goals only)
+     - +0.050 in func and mbist (sign-off, extracted)
+     - 0 (setup, sign-off)
+     - +0.039 (shift, fast, sign-off)
+     - 4 (0 as routed)
+     - 0 router violations, DRC and LVS pass
+     - 54.8% (``make utilization``)

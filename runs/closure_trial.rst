@@ -490,3 +490,8 @@ once they were routed and extracted: on this path each pass's estimate misses it
 by about 0.09 ns, so further passes do not converge. An mbist pass is the right addition for
 the mbist-only paths; the ld_code path needs its own cause found (where its rerouted nets go),
 not more passes. Sign-off was not run on these databases.
+
+Commit 9b22404 makes an mbist pass the third of four, and gives the long-wire step a margin of
+0.1 ns for that path's cause (an ``o21ai_1`` taking 1.45 ns on its wire). Its clean run, with
+this run's global route to the last digit, ended the ECO at +0.050 ns in func and mbist, which
+sign-off confirmed (runs/run_9b22404.rst).

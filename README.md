@@ -59,7 +59,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/bolus_chip.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check (which also fails a chain crossing between clock trees without a lockup latch), the constraint check on an SDC that stops part way, the four-state reset check on the synthesized netlist, the probe bench, the SRAM wrapper's guard bench (`make sram-guard`), and each own check once on a bad input that it must reject.
 
-Flow targets: `make synth`, `make place`, `make cts`, `make route` (global route with repair in each mode, detailed route, and three ECO passes, each on the extraction of the database before it, also alone as `make eco`), `make gds`, and `make trial-timing BUILD=<folder>` for judging an RTL change at global placement. `make signoff` rebuilds everything from a clean checkout to the filled GDS, runs `signoff run signoff/bolus_chip.toml --record` and then the own checks on the final database. From a clean checkout it takes about 3 h on this machine (3 h 18 min for release 1.2): about two hours of flow, then an hour of sign-off, whose DRC and LVS decks take about an hour each side by side. While working we run the sign-off in groups with `--only` and an `--out` of their own. The sign-off leaves out the kit's extra DRC rules (`decks.extra_rules = false` in signoff/bolus_chip.toml), as a design of over 10,000 cells does; on the first full pass they ran 3 h 21 min in one thread and found nothing. Own checks: `make scan-shift`, `make four-state`, `make probe-bench`, `make current-density`, `make ir-map`, `make utilization`, `make port-skew`, each with a `test-` target on a bad input, and `make test-eco`, an ECO whose route is cut short. Hand-off, from the final database: `make handoff` (GDS, abstract LEF, Liberty models and SPEF at three corners, netlists, the SDC of each mode, each read back), `make pinout` (rewrites doc/pinout.rst), `make mbist-final` (the bench's MBIST run on the final netlist) and their `test-` targets. Make `build/` a link to a cache folder before a long run.
+Flow targets: `make synth`, `make place`, `make cts`, `make route` (global route with repair in each mode, detailed route, and four ECO passes, each on the extraction of the database before it and the third under the mbist constraints, also alone as `make eco`), `make gds`, and `make trial-timing BUILD=<folder>` for judging an RTL change at global placement. `make signoff` rebuilds everything from a clean checkout to the filled GDS, runs `signoff run signoff/bolus_chip.toml --record` and then the own checks on the final database. From a clean checkout it takes about 3 h on this machine (3 h 18 min for release 1.2): about two hours of flow, then an hour of sign-off, whose DRC and LVS decks take about an hour each side by side. While working we run the sign-off in groups with `--only` and an `--out` of their own. The sign-off leaves out the kit's extra DRC rules (`decks.extra_rules = false` in signoff/bolus_chip.toml), as a design of over 10,000 cells does; on the first full pass they ran 3 h 21 min in one thread and found nothing. Own checks: `make scan-shift`, `make four-state`, `make probe-bench`, `make current-density`, `make ir-map`, `make utilization`, `make port-skew`, each with a `test-` target on a bad input, and `make test-eco`, an ECO whose route is cut short. Hand-off, from the final database: `make handoff` (GDS, abstract LEF, Liberty models and SPEF at three corners, netlists, the SDC of each mode, each read back), `make pinout` (rewrites doc/pinout.rst), `make mbist-final` (the bench's MBIST run on the final netlist) and their `test-` targets. Make `build/` a link to a cache folder before a long run.
 
 ## Layout of the repository
 
@@ -82,8 +82,8 @@ Closed: the full-size RTL of every unit at 4 PO lanes, pipelined for 106 MHz, th
 
 Open on release 1.2:
 - **Laser edges.** The laser run's edge error is above T/16 at 2.4x, 4x and 8x (signoff/pending has a row for each). The 16-bit slot code at 26.5 MHz cannot carry the multipulse strategy's edges at these speeds (doc/plan.rst, doc/design_review.rst CR-1), which is a conflict within the requirements.
-- **Global route overflow (DR-8).** The global route ends at an overflow of 56 after its repairs, at the mouths of the middle channels; the detailed route converges to 0 violations regardless.
+- **Global route overflow (DR-8).** The global route ends at an overflow of 56 after its repairs, at the mouths of the middle channels; the detailed route converges to 0 violations regardless. The current flow leaves 4 (below), and signoff/pending has a row for it.
 - **Mutants.** Nine survivors of the top bench: two are caught by the probe bench, four are equivalent in legal use and three change only what the specification leaves open (doc/plan.rst). One of the four, the guard without its first term, fails the SRAM wrapper's own bench.
 - **Antennas under a stricter reading.** A stricter copy of the kit's antenna deck finds two gates over Ant.b (200.6 and 247.4, the second an SRAM address input) on the GDS of a run with the same routes; sign-off's antenna check and the kit's deck pass them (runs/closure_trial.rst).
 
-Earlier runs and trials, the read registers at the SRAM pins and the global-route layer settings among them, are recorded in runs/ (runs/README.rst has the table).
+Since release 1.2 the flow gives the global router all of Metal5 and 0.4 of Metal3, runs the ECO four times with the third pass under the mbist constraints, and buffers a logic cell that drives more than 100 fF of wire on every path under 0.1 ns of slack (commit 9b22404). Its clean run routed with no overflow as routed and 4 after the repairs, against 63 and 56, met setup at +0.050 ns and hold at +0.039 ns, and also ended SIGNOFF OPEN with only the goals open, with every own check passing (runs/run_9b22404.rst). That run is not a release: its sign-off was killed by the kernel's out-of-memory killer while the release run's sign-off shared the machine, and ran to its end in a second `make signoff` in the same checkout, which rebuilt nothing. The next release will come from one uninterrupted run of this flow. Earlier runs and trials, the read registers at the SRAM pins among them, are recorded in runs/ (runs/README.rst has the table).
