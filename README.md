@@ -78,7 +78,7 @@ Flow targets: `make synth`, `make place`, `make cts`, `make route` (global route
 
 ## Status
 
-Closed: the full-size RTL of every unit at 4 PO lanes, pipelined for 106 MHz, the reference model and top testbench with mutants and coverage in CI, a probe bench for checks inside the chip, the constraints by mode with the tester's shift timing, planted project faults, and the flow from synthesis to the filled GDS by make, with a constructed clock tree, repair on global routes in every mode and three ECO passes on the routed database. On release 1.2 every sign-off group but the goals passes, setup, hold, electrical rules, clocks, DRC and LVS among them, and the own checks pass.
+Closed: the full-size RTL of every unit at 4 PO lanes, pipelined for 106 MHz, the reference model and top testbench with mutants and coverage in CI, a probe bench for checks inside the chip, the constraints by mode with the tester's shift timing, planted project faults, and the flow from synthesis to the filled GDS by make, with a constructed clock tree, repair on global routes in every mode and ECO passes on the routed database (three on release 1.2, four in the current flow). On release 1.2 every sign-off group but the goals passes, setup, hold, electrical rules, clocks, DRC and LVS among them, and the own checks pass.
 
 Open on release 1.2:
 - **Laser edges.** The laser run's edge error is above T/16 at 2.4x, 4x and 8x (signoff/pending has a row for each). The 16-bit slot code at 26.5 MHz cannot carry the multipulse strategy's edges at these speeds (doc/plan.rst, doc/design_review.rst CR-1), which is a conflict within the requirements.
@@ -86,4 +86,4 @@ Open on release 1.2:
 - **Mutants.** Nine survivors of the top bench: two are caught by the probe bench, four are equivalent in legal use and three change only what the specification leaves open (doc/plan.rst). One of the four, the guard without its first term, fails the SRAM wrapper's own bench.
 - **Antennas under a stricter reading.** A stricter copy of the kit's antenna deck finds two gates over Ant.b (200.6 and 247.4, the second an SRAM address input) on the GDS of a run with the same routes; sign-off's antenna check and the kit's deck pass them (runs/closure_trial.rst).
 
-Since release 1.2 the flow gives the global router all of Metal5 and 0.4 of Metal3, runs the ECO four times with the third pass under the mbist constraints, and buffers a logic cell that drives more than 100 fF of wire on every path under 0.1 ns of slack (commit 9b22404). Its clean run routed with no overflow as routed and 4 after the repairs, against 63 and 56, met setup at +0.050 ns and hold at +0.039 ns, and also ended SIGNOFF OPEN with only the goals open, with every own check passing (runs/run_9b22404.rst). That run is not a release: its sign-off was killed by the kernel's out-of-memory killer while the release run's sign-off shared the machine, and ran to its end in a second `make signoff` in the same checkout, which rebuilt nothing. The next release will come from one uninterrupted run of this flow. Earlier runs and trials, the read registers at the SRAM pins among them, are recorded in runs/ (runs/README.rst has the table).
+Since release 1.2 the flow gives the global router all of Metal5 and 0.4 of Metal3, runs the ECO four times with the third pass under the mbist constraints, and buffers a logic cell that drives more than 100 fF of wire on every path under 0.1 ns of slack (commit 9b22404). Its clean run routed with no overflow as routed and 4 after the repairs, against 63 and 56, met setup at +0.050 ns and hold at +0.039 ns, and also ended SIGNOFF OPEN with only the goals open, with every own check passing (runs/run_9b22404.rst). That run is not a release: its sign-off was killed by the kernel's out-of-memory killer while the release run's sign-off shared the machine, and ran to its end in a second `make signoff` in the same checkout, which rebuilt nothing. A release of this flow needs one uninterrupted run. Earlier runs and trials, the read registers at the SRAM pins among them, are recorded in runs/ (runs/README.rst has the table).
