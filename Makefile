@@ -74,7 +74,7 @@ ci:
 
 # Through global placement and stitching, then the flow's own checks on that database.
 ci-flow: $(BUILD)/3_2_scan_stitch.odb check-floorplan
-	for mode in func shift mbist; do \
+	for mode in func shift mbist capture; do \
 	  CHECK_MODE=$$mode $(OPENROAD) -log $(BUILD)/ci_checks_$$mode.log flow/ci_checks.tcl > /dev/null || \
 	    { grep FAIL $(BUILD)/ci_checks_$$mode.log; exit 1; }; \
 	done
@@ -103,10 +103,10 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(call stamp,flow/cts.tcl flow/settings
 	@grep -E "^(TREE|RESULT)" $(BUILD)/4_cts.log
 
 # ROUTING
-# The global route stage repairs in func, then repairs hold in mbist and in shift, each mode in a
-# session of its own, and reports func and mbist again on the result.
+# The global route stage repairs in func, then repairs hold in mbist, shift and capture, each mode
+# in a session of its own, and reports func and mbist again on the result.
 route: $(BUILD)/final.odb
-eco: $(BUILD)/5_6_eco.odb
+eco: $(BUILD)/5_7_eco.odb
 
 $(BUILD)/5_1_1_grt.odb: $(BUILD)/4_cts.odb $(call stamp,flow/global_route.tcl flow/settings/route.tcl flow/settings/repair.tcl)
 	$(OPENROAD) -log $(BUILD)/5_1_1_grt.log flow/global_route.tcl > /dev/null
@@ -115,13 +115,16 @@ $(BUILD)/5_1_1_grt.odb: $(BUILD)/4_cts.odb $(call stamp,flow/global_route.tcl fl
 $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_1_grt.odb $(call stamp,flow/mode_timing.tcl)
 	TIMING_MODE=mbist TIMING_FROM=5_1_1_grt TIMING_TO=5_1_2_mbist \
 	  $(OPENROAD) -log $(BUILD)/5_1_2_mbist.log flow/mode_timing.tcl > /dev/null
-	TIMING_MODE=shift TIMING_FROM=5_1_2_mbist TIMING_TO=5_1_grt \
+	TIMING_MODE=shift TIMING_FROM=5_1_2_mbist TIMING_TO=5_1_3_shift \
 	  $(OPENROAD) -log $(BUILD)/5_1_3_shift.log flow/mode_timing.tcl > /dev/null
+	TIMING_MODE=capture TIMING_FROM=5_1_3_shift TIMING_TO=5_1_grt \
+	  $(OPENROAD) -log $(BUILD)/5_1_3_capture.log flow/mode_timing.tcl > /dev/null
 	for mode in func mbist; do \
 	  TIMING_MODE=$$mode TIMING_FROM=5_1_grt $(OPENROAD) -log $(BUILD)/5_1_4_$$mode.log flow/mode_timing.tcl \
 	    > /dev/null || exit 1; \
 	done
-	@grep -hE "^(ENTRY|REPAIRED) " $(BUILD)/5_1_2_mbist.log $(BUILD)/5_1_3_shift.log $(BUILD)/5_1_4_*.log
+	@grep -hE "^(ENTRY|REPAIRED) " $(BUILD)/5_1_2_mbist.log $(BUILD)/5_1_3_shift.log $(BUILD)/5_1_3_capture.log \
+	  $(BUILD)/5_1_4_*.log
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(call stamp,flow/detail_route.tcl flow/settings/route.tcl)
 	$(OPENROAD_ROUTE) -log $(BUILD)/5_2_route.log flow/detail_route.tcl > /dev/null
@@ -137,9 +140,10 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb \
 	EXTRACT_FROM=5_3_eco $(OPENROAD) -log $(BUILD)/5_3_extract_eco.log flow/extract.tcl > /dev/null
 	@grep -hE "^(EXTRACTED|ELECTRICAL|SIZED|REPAIRED|SETUP|ECO) " $(BUILD)/5_3_eco.log
 
-# The second, third and fourth passes, each on the extraction of the pass before it, and the
-# report of every mode on the fourth. The third repairs in mbist, whose BIST paths no func pass
-# sees; the fourth repairs in func again.
+# The second to fifth passes, each on the extraction of the pass before it, and the report of
+# every mode on the fifth. The third repairs in mbist, whose BIST paths no func pass sees, the
+# fourth repairs hold in capture, where the clock branches meet, and the fifth repairs in func
+# again.
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb
 	ECO_FROM=5_3_eco ECO_TO=5_4_eco $(OPENROAD_ROUTE) -log $(BUILD)/5_4_eco.log flow/eco.tcl > /dev/null || \
 	  { grep "FAIL" $(BUILD)/5_4_eco.log; exit 1; }
@@ -152,15 +156,21 @@ $(BUILD)/5_5_eco.odb: $(BUILD)/5_4_eco.odb
 	EXTRACT_FROM=5_5_eco $(OPENROAD) -log $(BUILD)/5_5_extract_eco.log flow/extract.tcl > /dev/null
 	@grep -hE "^(EXTRACTED|ELECTRICAL|SIZED|REPAIRED|SETUP|ECO) " $(BUILD)/5_5_eco.log
 
-$(BUILD)/5_6_eco.odb: $(BUILD)/5_5_eco.odb $(call stamp,flow/mode_timing.tcl)
-	ECO_FROM=5_5_eco ECO_TO=5_6_eco $(OPENROAD_ROUTE) -log $(BUILD)/5_6_eco.log flow/eco.tcl > /dev/null || \
-	  { grep "FAIL" $(BUILD)/5_6_eco.log; exit 1; }
+$(BUILD)/5_6_eco.odb: $(BUILD)/5_5_eco.odb
+	ECO_MODE=capture ECO_FROM=5_5_eco ECO_TO=5_6_eco $(OPENROAD_ROUTE) -log $(BUILD)/5_6_eco.log flow/eco.tcl \
+	  > /dev/null || { grep "FAIL" $(BUILD)/5_6_eco.log; exit 1; }
 	EXTRACT_FROM=5_6_eco $(OPENROAD) -log $(BUILD)/5_6_extract_eco.log flow/extract.tcl > /dev/null
-	for mode in func mbist shift; do \
-	  TIMING_MODE=$$mode TIMING_FROM=5_6_eco TIMING_SPEF=5_6_eco $(OPENROAD) -log $(BUILD)/5_6_timing_$$mode.log \
+	@grep -hE "^(EXTRACTED|ELECTRICAL|SIZED|REPAIRED|SETUP|ECO) " $(BUILD)/5_6_eco.log
+
+$(BUILD)/5_7_eco.odb: $(BUILD)/5_6_eco.odb $(call stamp,flow/mode_timing.tcl)
+	ECO_FROM=5_6_eco ECO_TO=5_7_eco $(OPENROAD_ROUTE) -log $(BUILD)/5_7_eco.log flow/eco.tcl > /dev/null || \
+	  { grep "FAIL" $(BUILD)/5_7_eco.log; exit 1; }
+	EXTRACT_FROM=5_7_eco $(OPENROAD) -log $(BUILD)/5_7_extract_eco.log flow/extract.tcl > /dev/null
+	for mode in func mbist shift capture; do \
+	  TIMING_MODE=$$mode TIMING_FROM=5_7_eco TIMING_SPEF=5_7_eco $(OPENROAD) -log $(BUILD)/5_7_timing_$$mode.log \
 	    flow/mode_timing.tcl > /dev/null || exit 1; \
 	done
-	@grep -hE "^(EXTRACTED|ELECTRICAL|SIZED|REPAIRED|SETUP|ECO) " $(BUILD)/5_6_eco.log $(BUILD)/5_6_timing_*.log
+	@grep -hE "^(EXTRACTED|ELECTRICAL|SIZED|REPAIRED|SETUP|ECO) " $(BUILD)/5_7_eco.log $(BUILD)/5_7_timing_*.log
 
 # An ECO whose detailed route is cut short after one pass must stop with its FAIL line.
 test-eco: $(BUILD)/5_2_route.odb
@@ -172,7 +182,7 @@ test-eco: $(BUILD)/5_2_route.odb
 	! BUILD_DIR=$(BUILD)/eco_test ROUTE_ITERATIONS=1 $(OPENROAD) -log $(BUILD)/eco_test/eco.log flow/eco.tcl > /dev/null
 	grep "^FAIL the ECO route ends with" $(BUILD)/eco_test/eco.log
 
-$(BUILD)/final.odb: $(BUILD)/5_6_eco.odb $(call stamp,flow/finish.tcl)
+$(BUILD)/final.odb: $(BUILD)/5_7_eco.odb $(call stamp,flow/finish.tcl)
 	$(OPENROAD) -log $(BUILD)/6_finish.log flow/finish.tcl > /dev/null
 
 # GDS
@@ -342,7 +352,7 @@ signoff: $(BUILD)/final.gds
 # Every read-back runs even when an earlier one fails, and the target fails if any did.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_MODES := func shift mbist
+HANDOFF_MODES := func shift mbist capture
 STA := sta -no_splash -exit
 .PHONY: handoff handoff-model-order pinout mbist-final test-mbist-final test-handoff
 

@@ -1,17 +1,21 @@
 source /opt/signoff/sdc.tcl
 
 # MODE
-# func, shift or mbist, from SIGNOFF_MODE or the Tcl variable sdc_mode of the reading session
+# func, mbist, shift or capture, from SIGNOFF_MODE or the Tcl variable sdc_mode of the reading
+# session. Shift and capture are the two halves of a scan test at 20 MHz: shift moves the chains
+# (scan_en 1), and capture clocks every flop once on its functional input (scan_en 0), all of
+# them on clk_core through the test clock multiplexers.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
 } elseif {![info exists sdc_mode]} {
   set sdc_mode func
 }
-if {$sdc_mode ni {func shift mbist}} {
+if {$sdc_mode ni {func shift mbist capture}} {
   error "unknown mode $sdc_mode"
 }
 
-set core_period [expr {$sdc_mode eq "shift" ? 50.0 : 9.434}]
+set scan_test [expr {$sdc_mode in {shift capture}}]
+set core_period [expr {$scan_test ? 50.0 : 9.434}]
 set interface_period [expr {4 * $core_period}]
 set rc_period 71.43
 set spi_period 50.0
@@ -77,9 +81,9 @@ proc test_clock_muxes {} {
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # FORWARDED AND ASYNCHRONOUS CLOCKS
-# In shift the test clock multiplexers put every flop on clk_core, and the forwarded clock
-# pins are plain outputs.
-if {$sdc_mode ne "shift"} {
+# In shift and capture the test clock multiplexers put every flop on clk_core, and the
+# forwarded clock pins are plain outputs.
+if {!$scan_test} {
   create_generated_clock -name clkout_adc -source [get_ports clk_core] -divide_by 4 [get_ports clkout_adc]
   create_generated_clock -name clkout_ld -source [get_ports clk_core] -divide_by 4 [get_ports clkout_ld]
   create_generated_clock -name clkout_host -source [get_ports clk_core] -divide_by 4 [get_ports clkout_host]
@@ -113,6 +117,11 @@ switch $sdc_mode {
     set_case_analysis 1 [get_ports scan_en]              ;# flops take the chain
     set_case_analysis 1 [get_ports rst_n]                ;# the tester holds reset released
   }
+  capture {
+    set_case_analysis 1 [get_ports test_mode]            ;# clk_core everywhere, resets bypassed
+    set_case_analysis 0 [get_ports scan_en]              ;# flops take D, across every clock branch
+    set_case_analysis 1 [get_ports rst_n]                ;# the tester holds reset released
+  }
   mbist {
     set_case_analysis 0 [get_ports test_mode]            ;# functional clocks and resets
     set_case_analysis 0 [get_ports scan_en]              ;# flops take D
@@ -123,7 +132,7 @@ switch $sdc_mode {
 # TEST CLOCK MULTIPLEXERS
 # OpenSTA passes clk_core through a test clock multiplexer even while test_mode deselects it,
 # so that input is disabled by hand in the functional and MBIST modes.
-if {$sdc_mode ne "shift"} {
+if {!$scan_test} {
   foreach cell [test_clock_muxes] {
     set_disable_timing -from A1 -to X $cell              ;# test clock input, deselected
   }
@@ -136,12 +145,12 @@ if {$sdc_mode ne "shift"} {
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X $input_ports
 set_load 10.0 $output_ports
 
-if {$sdc_mode eq "shift"} {
-  # SHIFT PORTS
-  # The tester's shift timing set, counted from the rising edge of clk_core at its pin. Every
-  # input changes 30 ns after that edge, well clear of the latest clock arrival inside the chip,
-  # and scan_out is strobed 40 ns after it. The tester places each of these edges, and the
-  # falling clock edge, within 1 ns.
+if {$scan_test} {
+  # TESTER PORTS
+  # The tester's timing set, the same in shift and capture, counted from the rising edge of
+  # clk_core at its pin. Every input changes 30 ns after that edge, well clear of the latest
+  # clock arrival inside the chip, and every output is strobed 40 ns after it. The tester places
+  # each of these edges, and the falling clock edge, within 1 ns.
   set input_change 30.0
   set strobe 40.0
   set edge_accuracy 1.0
@@ -152,14 +161,16 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$outside -min [expr {$input_change - $edge_accuracy}] $data_inputs
 
   # A strobe reads what the edge before it launched, so an output must be valid at the earliest
-  # strobe and keep that value until the latest one. The functional outputs are masked in shift
-  # but are timed like scan_out, so that no port goes unchecked.
+  # strobe and keep that value until the latest one. In shift the functional outputs are masked
+  # but are timed like scan_out, so that no port goes unchecked; in capture the tester strobes
+  # the functional outputs, and scan_out carries the last flop of each chain.
   set_output_delay {*}$outside -max [expr {$core_period - $strobe + $edge_accuracy}] $output_ports
   set_output_delay {*}$outside -min [expr {$core_period - $strobe - $edge_accuracy}] $output_ports
 
   # HALF-CYCLE TRANSFERS
   # The lockup latches open on the falling edge, which the tester places within 1 ns of half
   # the period, so transfers between the two edges carry that on top of the clock's uncertainty.
+  # In capture the latches pass the chain's data only to scan inputs that scan_en deselects.
   set core_clock [get_clocks clk_core]
   foreach side {setup hold} {
     set uncertainty [expr {[set ${side}_uncertainty] + $edge_accuracy}]
@@ -169,6 +180,8 @@ if {$sdc_mode eq "shift"} {
 } else {
 
   # WOBBLE ADC
+  # A forwarded clock reaches no register, so at_mean_arrival gives it no reference pin, and
+  # the budgets of its interfaces count from its edge at its own output pin.
   set outside [at_mean_arrival clkout_adc]
   set_input_delay {*}$outside -max [expr {0.5 * $interface_period}] [get_ports {wb_data[*]}]
   set_input_delay {*}$outside -min 0.0 [get_ports {wb_data[*]}]
@@ -194,16 +207,23 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$outside -min 0.0 [get_ports {ld_code[*]}]
 
   # READ CHANNEL
-  # Budgets on the clock pads' own clocks count from the edge at the clock pin.
+  # Budgets on the clock pads' own clocks count from the edge at the clock pin, as do those of
+  # the SPI and of the clk_core ports below.
   set outside [list -clock rc_clk]
   set_input_delay {*}$outside -max [expr {0.4 * $rc_period}] [get_ports {rc_data[*] rc_valid rc_sync}]
   set_input_delay {*}$outside -min 0.0 [get_ports {rc_data[*] rc_valid rc_sync}]
 
   # SPI
-  # spi_miso is launched on a rising edge and sampled by the host on the next one, at 40%.
+  # Mode 0: the host changes spi_csn and spi_mosi on the falling edge of spi_sck and samples
+  # spi_miso on the rising edge; the chip samples on the rising edge and changes spi_miso on the
+  # rising edge. Both budgets count from the spi_sck edge at its pin. The inputs arrive at most
+  # 40% of the period after the falling edge, half a period before the rising edge that samples
+  # them, and no earlier than that falling edge. spi_miso is launched on a rising edge and
+  # sampled by the host on the next one, so it has 60% of the period before that edge and must
+  # hold past the edge that launched it.
   set outside [list -clock spi_sck]
-  set_input_delay {*}$outside -max [expr {0.4 * $spi_period}] [get_ports {spi_csn spi_mosi}]
-  set_input_delay {*}$outside -min 0.0 [get_ports {spi_csn spi_mosi}]
+  set_input_delay {*}$outside -clock_fall -max [expr {0.4 * $spi_period}] [get_ports {spi_csn spi_mosi}]
+  set_input_delay {*}$outside -clock_fall -min 0.0 [get_ports {spi_csn spi_mosi}]
   set_output_delay {*}$outside -max [expr {0.4 * $spi_period}] [get_ports spi_miso]
   set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
 

@@ -11,10 +11,60 @@ map, fully enough to verify from. ``bolus_core`` has the same port names as
 Ports
 -----
 
-Budgets are shares of the period of the port's own clock at the pin, from the
-mean clock arrival at the port registers. An input budget is the largest
-delay the outside takes after the clock edge (the least is 0). An output
-budget is the time the outside needs before the sampling edge.
+Budgets are shares of the period of the port's own clock. Each counts from
+an edge of that clock at a pin of the chip, as the table of reference points
+gives. An input budget is the largest delay the outside takes after the clock
+edge (the least is 0). An output budget is the time the outside needs before
+the sampling edge.
+
+.. list-table:: Budget reference points
+   :header-rows: 1
+   :widths: 22 34 18 26
+
+   * - Interface
+     - Ports
+     - Edge
+     - Counted from
+   * - Wobble ADC
+     - ``wb_data``
+     - rising
+     - ``clkout_adc`` pin
+   * - Host write words
+     - ``wr_data``, ``wr_valid``, ``wr_ready``
+     - rising
+     - ``clkout_host`` pin
+   * - Sector stream
+     - ``so_data``, ``so_valid``, ``so_ready``
+     - rising
+     - ``clkout_host`` pin
+   * - Laser driver
+     - ``ld_code``
+     - rising
+     - ``clkout_ld`` pin
+   * - Read channel
+     - ``rc_data``, ``rc_valid``, ``rc_sync``
+     - rising
+     - ``rc_clk`` pin
+   * - SPI inputs
+     - ``spi_csn``, ``spi_mosi``
+     - falling
+     - ``spi_sck`` pin
+   * - SPI output
+     - ``spi_miso``
+     - rising
+     - ``spi_sck`` pin
+   * - Reset, test and scan ports in ``func`` and ``mbist``
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - rising
+     - ``clk_core`` pin
+   * - Every port in ``shift`` and ``capture``
+     - all but ``clk_core``
+     - rising
+     - ``clk_core`` pin, by the tester's timing set
+
+A forwarded clock leaves the chip like data, so the interfaces that it clocks
+count from its edge at its own output pin, after the chip's clock tree and pad
+delay.
 
 .. list-table:: Top ports
    :header-rows: 1
@@ -126,13 +176,13 @@ budget is the time the outside needs before the sampling edge.
    * - ``spi_csn``
      - in
      - 1
-     - ``spi_sck`` rising
+     - ``spi_sck`` falling
      - input 40% (20 ns at 20 MHz)
      - frame select, active low
    * - ``spi_mosi``
      - in
      - 1
-     - ``spi_sck`` rising
+     - ``spi_sck`` falling
      - input 40%
      - command and write data, MSB first
    * - ``spi_miso``
@@ -145,7 +195,7 @@ budget is the time the outside needs before the sampling edge.
      - in
      - 1
      - own
-     - clock, 106 MHz (20 MHz in ``shift``)
+     - clock, 106 MHz (20 MHz in ``shift`` and ``capture``)
      - core clock
    * - ``rst_n``
      - in
@@ -159,30 +209,30 @@ budget is the time the outside needs before the sampling edge.
      - 1
      - static
      - input 40% of ``clk_core``, case analysis per mode
-     - 1 in ``shift`` only
+     - 1 in ``shift`` and ``capture`` only
    * - ``scan_en``
      - in
      - 1
      - ``clk_core``
-     - input 40% outside ``shift``
+     - input 40% in ``func`` and ``mbist``
      - scan shift enable, also the clock gates' test enable
    * - ``scan_in``
      - in
      - 4
      - ``clk_core``
-     - input 40% outside ``shift``
+     - input 40% in ``func`` and ``mbist``
      - chain inputs
    * - ``scan_out``
      - out
      - 4
      - ``clk_core``
-     - output 40% outside ``shift``, hold only
+     - output 40% in ``func`` and ``mbist``, hold only
      - chain outputs, each following the last flop of its chain in every
        mode
 
-In ``shift`` every port follows the tester's shift timing set (see scan
-shift below). The tester strobes ``scan_out`` only in ``shift``, so in the
-other modes the pins carry no data and keep only their hold check. The SPI
+In ``shift`` and ``capture`` every port follows the tester's timing set (see
+scan test below). The tester strobes ``scan_out`` only in those modes, so in
+``func`` and ``mbist`` the pins carry no data and keep only their hold check. The SPI
 flops see ``rst_n`` release at least 125 ns before the first ``spi_sck`` edge
 (the SPI limits below), so their reset path is bounded to one SPI period. The SDC models the board with a ``sg13g2_buf_8`` driving every
 input and a load of 10 pF on every output pad, which is inside the range of
@@ -276,9 +326,13 @@ SPI
 ~~~
 
 SPI runs in mode 0 (``spi_sck`` idles low, both sides sample on the rising
-edge), MSB first. The chip launches ``spi_miso`` on a rising edge for the
-master to sample on the next rising edge. Registers are 16 bits wide with a
-7-bit address.
+edge), MSB first. The master changes ``spi_csn`` and ``spi_mosi`` on the
+falling edge of ``spi_sck``, and they must be stable at the pins within 40% of
+the period after that edge (20 ns at 20 MHz, which leaves 5 ns before the
+rising edge that samples them). The chip launches ``spi_miso`` on a rising
+edge for the master to sample on the next rising edge, and it is stable at the
+pin 40% of the period (20 ns at 20 MHz) before that edge. Registers are 16 bits
+wide with a 7-bit address.
 
 .. list-table:: Frames (edges are rising edges of ``spi_sck`` counted from 1 after ``spi_csn`` falls)
    :header-rows: 1
@@ -353,8 +407,8 @@ after the code's sampling edge.
    * - 3
      - cooling
 
-Scan shift
-~~~~~~~~~~
+Scan test
+~~~~~~~~~
 
 In ``shift`` the tester holds ``test_mode``, ``scan_en`` and ``rst_n`` at 1
 and clocks every flop from ``clk_core`` at 20 MHz. Each tester cycle applies
@@ -362,7 +416,14 @@ the inputs, strobes ``scan_out`` and then pulses the clock, so a strobe reads
 the bit that the previous pulse shifted out. The other outputs are not
 compared.
 
-.. list-table:: Shift timing set, 50 ns period
+In ``capture`` the tester holds ``test_mode`` and ``rst_n`` at 1 and
+``scan_en`` at 0, and runs cycles of the same timing set, strobing every
+output. Each clock pulse loads every flop from its functional input. The
+``rc_clk`` and ``spi_sck`` flops take ``clk_core`` through the test clock
+multiplexers, so paths between those branches and the core tree are timed as
+paths of one clock, with setup and hold.
+
+.. list-table:: Tester timing set, shift and capture, 50 ns period
    :header-rows: 1
    :widths: 30 20 24 26
 
@@ -378,7 +439,7 @@ compared.
      - non-return to zero
      - 0 ns
      - changes at 30 ns
-   * - ``scan_out[3:0]``
+   * - ``scan_out[3:0]``, and every output in ``capture``
      - edge strobe
      - 10 ns
      - strobed at 40 ns

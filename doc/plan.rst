@@ -323,9 +323,9 @@ reset status. Each passes a ``sync_2ff``, and the SDC bounds each with
 Test clocks and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In ``shift`` a ``test_clock_mux`` in front of each of ``rc_clk`` and
-``spi_sck`` selects ``clk_core`` when ``test_mode`` is high, so every flop
-shifts on the core clock pad at 20 MHz. Every unit has one ``clock_gate``
+In ``shift`` and ``capture`` a ``test_clock_mux`` in front of each of
+``rc_clk`` and ``spi_sck`` selects ``clk_core`` when ``test_mode`` is high, so
+every flop shifts and captures on the core clock pad at 20 MHz. Every unit has one ``clock_gate``
 (``sg13g2_slgcp_1`` behind the wrapper) whose test enable is ``scan_en``. The
 phase counter, the reset synchronizers and the SPI shifter are not gated.
 
@@ -416,9 +416,9 @@ The budgets follow from the period and the constraints.
   and leave the few registers outside the 1st to 99th percentile to timing
   repair.
 - The interface budgets (input 50%, output 45% of 37.736 ns) count from the
-  mean clock arrival at the port registers, so a port register off that mean
-  takes its offset out of the chip's share of 9.43 ns (inputs) or 11.32 ns
-  (outputs). The inputs are captured three core cycles after the forwarded
+  forwarded clock's edge at its own output pin, so the chip's share of 9.43 ns
+  (inputs) or 11.32 ns (outputs) is taken against that clock's own path from
+  the core tree through its register and pad. The inputs are captured three core cycles after the forwarded
   clock rises and the outputs launch one core cycle after it, so hold at these
   pads depends only on the port group's skew. At the fast corner the forwarded
   clock takes 2.2 to 2.6 ns from its register to its pin, which leaves the
@@ -559,6 +559,11 @@ Modes
      - 50 ns
      - ``test_mode`` 1, ``scan_en`` 1, ``rst_n`` 1
      - the four chains, scan ports, test clock multiplexers
+   * - ``capture``
+     - 50 ns
+     - ``test_mode`` 1, ``scan_en`` 0, ``rst_n`` 1
+     - every functional path on ``clk_core``, between the core, ``rc_clk``
+       and ``spi_sck`` branches too, and every port at the tester's timing
    * - ``mbist``
      - 9.434 ns
      - ``test_mode`` 0, ``scan_en`` 0, BIST select 1
@@ -566,7 +571,12 @@ Modes
 
 The BIST select is set on the output of the MBIST controller's select
 register, because no port carries it. ``rc_clk``, ``spi_sck`` and the
-forwarded clocks are defined in ``func`` and ``mbist`` only.
+forwarded clocks are defined in ``func`` and ``mbist`` only. In ``func`` the
+paths between the ``clk_core``, ``rc_clk`` and ``spi_sck`` branches are
+crossings, bounded in delay and without a hold check. In a capture cycle the
+same paths join flops of one clock whose branches arrive at different times,
+so ``capture`` gives them setup and hold checks, and the flow repairs hold in
+``capture`` beside the other modes.
 
 ECC block and buffer map
 ------------------------

@@ -115,6 +115,12 @@ proc hold_select_registers {} {
   }
 }
 
+# The mode's own test_mode value, set again after electrical repair has freed it.
+proc hold_test_mode {} {
+  set value [expr {$::env(SIGNOFF_MODE) in {shift capture} ? 1 : 0}]
+  set_case_analysis $value [get_ports test_mode]
+}
+
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
@@ -128,8 +134,8 @@ proc skip_forwarded_hold {} {
   set_false_path -hold -to [get_ports {ld_code[*] so_data[*] so_valid wr_ready}]
 }
 
-# SHIFT INPUTS
-# In shift the tester's input budgets count from the clock pin, so every data input misses hold
+# TESTER INPUTS
+# In shift and capture the tester's input budgets count from the clock pin, so every data input misses hold
 # by about the clock's insertion delay (2.9 ns at slow). Buffers for that sit on the paths that
 # func times against the interface clocks, and cost func setup as much (wb_data to the wobble
 # sample registers went to -3.08 ns). Hold repair in shift leaves these inputs to the shift

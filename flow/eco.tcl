@@ -1,7 +1,7 @@
 source flow/common.tcl
-# The ECO runs four times, each pass on the extraction of the database before it: from
-# 5_2_route to 5_3_eco, then to 5_4_eco, 5_5_eco and 5_6_eco (ECO_FROM and ECO_TO). The third
-# pass repairs in mbist, the others in func (ECO_MODE). A pass judges the nets
+# The ECO runs five times, each pass on the extraction of the database before it: from
+# 5_2_route to 5_3_eco, then to 5_4_eco, 5_5_eco, 5_6_eco and 5_7_eco (ECO_FROM and ECO_TO). The
+# third pass repairs in mbist, the fourth in capture, the others in func (ECO_MODE). A pass judges the nets
 # that it reroutes on their global routes until the next extraction. On the clean run of commit
 # 7b18f9a those routes came out longer once detailed: the first pass had sized to -0.028 ns and
 # its extraction read -0.445 ns (u_po_syndrome, lane_last[0] to hold[473]). A second pass on that
@@ -19,7 +19,9 @@ set_route_adjustments
 # EXTRACTED PARASITICS
 set ::clock_tree_built 1
 read_constraints $eco_mode
-skip_forwarded_hold
+if {$eco_mode in {func mbist}} {
+  skip_forwarded_hold
+}
 set_propagated_clock [all_clocks]
 read_extracted $eco_from
 print_mode_slack EXTRACTED $eco_mode
@@ -55,7 +57,7 @@ begin_reroute
 unset_case_analysis [get_ports {scan_en test_mode}]
 free_select_registers
 repair_design
-set_case_analysis 0 [get_ports test_mode]
+hold_test_mode
 hold_select_registers
 report_electrical
 
@@ -68,7 +70,13 @@ print_mode_slack SIZED $eco_mode
 # BUFFERS
 # Only where sizing left a path short, and for hold.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes -skip_gate_cloning
+if {$eco_mode in {shift capture}} {
+  set_false_path -hold -from [tester_inputs]
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+if {$eco_mode in {shift capture}} {
+  unset_path_exceptions -hold -from [tester_inputs]
+}
 print_mode_slack REPAIRED $eco_mode
 
 # ELECTRICAL MISSES ON ROUTED WIRES

@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_checkpoint $build_dir/5_6_eco.odb
+load_checkpoint $build_dir/5_7_eco.odb
 
 # SUPPLIES
 global_connect

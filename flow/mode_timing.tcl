@@ -6,11 +6,13 @@ set_dont_use $dont_use_cells
 # CONSTRAINTS
 # A session reads one mode, because the SDC only adds to what an earlier read left. Outside
 # shift, scan_en is freed as in the func repair, so the scan data pins get hold repair under
-# that mode's clocks as well.
+# that mode's clocks as well. Capture has no forwarded clocks.
 set ::clock_tree_built 1
 read_constraints $mode
-if {$mode ne "shift"} {
+if {$mode in {func mbist}} {
   skip_forwarded_hold
+}
+if {$mode ne "shift"} {
   free_scan_enable
 }
 set_propagated_clock [all_clocks]
@@ -37,12 +39,12 @@ if {[info exists ::env(TIMING_TO)]} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
   }
 
-  # Shift leaves the tester's inputs out, for the reason given at tester_inputs.
-  if {$mode eq "shift"} {
+  # Shift and capture leave the tester's inputs out, for the reason given at tester_inputs.
+  if {$mode in {shift capture}} {
     set_false_path -hold -from [tester_inputs]
   }
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-  if {$mode eq "shift"} {
+  if {$mode in {shift capture}} {
     unset_path_exceptions -hold -from [tester_inputs]
   }
   begin_reroute

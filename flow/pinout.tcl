@@ -37,33 +37,28 @@ make_fake_io_site -name IOLibCSite -width $pad_length -height $pad_length
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $io_offset
 
 # SUPPLY PADS
-# Supply pads of the netlist are taken in name order; missing ones are created here.
+# Each side takes its own supply pads from the netlist, named by side, supply and count
+# (u_pad_w_vdd_0 is the first VDD pad on the west side).
 set supply_master(VDD) sg13g2_IOPadVdd
 set supply_master(VSS) sg13g2_IOPadVss
 set supply_master(IOVDD) sg13g2_IOPadIOVdd
 set supply_master(IOVSS) sg13g2_IOPadIOVss
-foreach supply {VDD VSS IOVDD IOVSS} {
-  set supply_pads($supply) {}
-}
-foreach inst [$block getInsts] {
-  foreach supply {VDD VSS IOVDD IOVSS} {
-    if {[[$inst getMaster] getName] eq $supply_master($supply)} {
-      lappend supply_pads($supply) [$inst getName]
-    }
+set side_letter(IO_WEST) w
+set side_letter(IO_EAST) e
+set side_letter(IO_NORTH) n
+set side_letter(IO_SOUTH) s
+
+proc supply_pad {block side supply index} {
+  global side_letter supply_master
+  set name "u_pad_$side_letter($side)_[string tolower $supply]_$index"
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "the netlist has no supply pad $name"
   }
-}
-foreach supply {VDD VSS IOVDD IOVSS} {
-  set supply_pads($supply) [lsort -dictionary $supply_pads($supply)]
-  set needed 0
-  foreach side [array names pad_order] {
-    incr needed [llength [lsearch -all -exact $pad_order($side) $supply]]
+  if {[[$inst getMaster] getName] ne $supply_master($supply)} {
+    error "supply pad $name is a [[$inst getMaster] getName], expected $supply_master($supply)"
   }
-  if {[llength $supply_pads($supply)] > $needed} {
-    error "the netlist has [llength $supply_pads($supply)] $supply pads for $needed places"
-  }
-  for {set i [llength $supply_pads($supply)]} {$i < $needed} {incr i} {
-    lappend supply_pads($supply) "u_pad_[string tolower $supply]_$i"
-  }
+  return $name
 }
 
 # SIGNAL PADS
@@ -94,11 +89,11 @@ foreach side {IO_WEST IO_EAST IO_NORTH IO_SOUTH} {
     error "$side holds $count pads in $row_length um"
   }
   set index 0
+  array unset supply_count
   foreach entry $pad_order($side) {
     set location [expr {round($row_start + $index * $slot + ($slot - $pad_width) / 2.0)}]
     if {[info exists supply_master($entry)]} {
-      set name [lindex $supply_pads($entry) 0]
-      set supply_pads($entry) [lrange $supply_pads($entry) 1 end]
+      set name [supply_pad $block $side $entry [expr {[incr supply_count($entry)] - 1}]]
       place_pad -master $supply_master($entry) -row $side -location $location $name
     } else {
       place_pad -row $side -location $location [pad_of_port $block $entry]
@@ -111,6 +106,11 @@ foreach side {IO_WEST IO_EAST IO_NORTH IO_SOUTH} {
 foreach bterm [$block getBTerms] {
   if {[$bterm getName] ni $placed_ports} {
     error "port [$bterm getName] has no place in the pad order"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [array get supply_master] && ![$inst isPlaced]} {
+    error "supply pad [$inst getName] has no place in the pad order"
   }
 }
 

@@ -95,7 +95,11 @@ if {[lindex [lsort -integer -index 1 $north_x] end 0] ne "clkout_host"} {
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_IOPad*V* $master]} {
-    dict incr side_pads "[side_of $inst $die] $master"
+    set side [side_of $inst $die]
+    dict incr side_pads "$side $master"
+    if {![regexp {^u_pad_([nesw])_} [$inst getName] -> letter] || [string toupper $letter] ne $side} {
+      lappend failures "supply pad [$inst getName] is on side $side"
+    }
   }
 }
 dict for {side counts} $supply_counts {

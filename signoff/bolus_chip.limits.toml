@@ -41,8 +41,8 @@ period_ns = 9.434                  # 106 MHz
 
 [[timing.clock]]
 name = "clk_core"
-modes = ["shift"]
-period_ns = 50.0                   # scan shift at 20 MHz on the core clock pad
+modes = ["shift", "capture"]
+period_ns = 50.0                   # scan shift and capture at 20 MHz on the core clock pad
 
 [[timing.clock]]
 name = "clkout_*"
@@ -106,4 +106,4 @@ max = 8                            # wobble sample input register to laser-code 
 # OUTLINE
 [[goal]]
 figure = "die_area_um2"
-max = 12292036                     # 3,506 um square, the outline at the first RTL freeze (core at 52% utilization)
+max = 11937025                     # 3,455 um square, the outline at RTL freeze (core at 52% utilization)

@@ -32,6 +32,10 @@ name = "shift"
 sdc = ["constraints/bolus_chip.sdc"]
 
 [[mode]]
+name = "capture"
+sdc = ["constraints/bolus_chip.sdc"]
+
+[[mode]]
 name = "mbist"
 sdc = ["constraints/bolus_chip.sdc"]
 
@@ -80,12 +84,12 @@ modes = ["func", "mbist"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
-# SHIFT TIMING SET
-# Inputs change 30 ns and scan_out is strobed 40 ns after the clk_core rise at the pin, each
-# within 1 ns.
+# TESTER TIMING SET
+# In shift and capture, inputs change 30 ns and outputs are strobed 40 ns after the clk_core
+# rise at the pin, each within 1 ns.
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [29, 31]
 output_ns = [9, 11]
 

@@ -39,4 +39,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SUPPLY PADS SWAPPED
+# The west and east VDD pads trade places, so each stands on the side that the other's name gives.
+set west [$block findInst u_pad_w_vdd_0]
+set east [$block findInst u_pad_e_vdd_0]
+set west_place [$west getLocation]
+set west_orient [$west getOrient]
+$west setPlacementStatus PLACED
+$east setPlacementStatus PLACED
+$west setOrient [$east getOrient]
+$west setLocation {*}[$east getLocation]
+$east setOrient $west_orient
+$east setLocation {*}$west_place
+$west setPlacementStatus FIRM
+$east setPlacementStatus FIRM
+
 write_db $build_dir/bad_floorplan.odb

@@ -69,7 +69,7 @@ Flow targets: `make synth`, `make place`, `make cts`, `make route` (global route
 | tb/ | the self-checking top testbench (twelve runs) |
 | model/ | the Python reference model, and the generator of tests/cases/ and of rtl/bolus_gf_pkg.sv |
 | tests/ | test inputs written by the project (cases/), unit testbenches (unit/), the scan shift and four-state benches, and the probe bench (probe/), which wraps the top testbench with checks inside the chip |
-| constraints/ | the SDC, one file with a mode variable (func, shift, mbist) |
+| constraints/ | the SDC, one file with a mode variable (func, mbist, shift, capture) |
 | flow/ | Yosys, OpenROAD and KLayout scripts, one per stage |
 | scripts/ | CI, the own checks, trial timing |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
