@@ -121,7 +121,10 @@ first review and R2-1 to R2-5 from the second.
        release 1.2 (release_1_2.rst). Commit 9b22404 takes those settings
        again with an mbist ECO pass, and its clean run routed with 0 as
        routed and 4 after the repairs, and met timing (run_9b22404.rst).
-       Open until a global route has no overflow after its repairs.
+       Release 1.3, on that flow, routed with 0 as routed and 3 after the
+       repairs, and its detailed route converged to 0 violations
+       (release_1_3.rst). Open until a global route has no overflow after
+       its repairs.
    * - DR-9
      - March C- on all ten SRAMs at once draws about 107 mW in the macros,
        and the macro-field drop would be near 3%.

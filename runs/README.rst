@@ -192,3 +192,11 @@ corner. Area is the placed standard-cell area with the ten SRAMs.
      - 4 (0 as routed)
      - 0 router violations, DRC and LVS pass
      - 54.8% (``make utilization``)
+   * - `release_1_3 <release_1_3.rst>`_ (commit 5d24954, ``make signoff`` from a clean clone)
+     - filled GDS and full sign-off with the decks; SIGNOFF OPEN (goals only)
+     - +0.021 in func and mbist (sign-off, extracted)
+     - 0 (setup, sign-off)
+     - +0.083 (every mode, fast, sign-off)
+     - 3 (0 as routed)
+     - 0 router violations, DRC and LVS pass
+     - 54.8% (sign-off's utilisation)
