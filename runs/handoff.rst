@@ -1,6 +1,28 @@
 Hand-off views of the release database
 ======================================
 
+Release 1.3
+~~~~~~~~~~~
+
+The same targets ran on release 1.3's database (commit 5d24954, runs/release_1_3.rst), in its
+clean checkout with its empty HOME. ``make pinout`` and ``make mbist-final`` ran while the GDS
+was filled, the others after ``make signoff`` had ended:
+
+- ``make handoff`` passed in 18 min 50 s (18:45 to 19:04 UTC), with the SDC of every mode,
+  ``capture`` included. The read-backs give ``NETLIST bolus_chip.v 99103 instances, 98797
+  nets, 10 SRAMs``, the abstract 3455.0 by 3455.0 um with 76 signal and 4 supply pins, 77
+  drivers without parasitics and none of them with a load, and slack on the written SPEF and
+  SDC equal to sign-off's: func and mbist setup +0.0213 ns at slow, hold +0.0825 ns at fast in
+  every mode, shift and capture setup +15.2602 ns. The timing models order by corner, clock to
+  ``ld_code[0]`` 8.241, 5.085 and 3.472 ns.
+- ``make test-handoff``: every bad case caught (8 of 8), 19:05 to 19:06 UTC.
+- ``make mbist-final``: ``MBIST_PASS 03ff MBIST_FAIL 0000``, all ten SRAMs, at zero delay
+  with the kit's behavioural SRAM model; ``make test-mbist-final`` caught the stuck bit in
+  ``u_buf1_ram2``.
+- ``make pinout`` wrote doc/pinout.rst with 92 pads at the places of release 1.2. The supply
+  pads' names now follow their sides (``u_pad_w_vdd_0`` on the west, ``u_pad_e_vdd_0`` on the
+  east), so 16 rows changed their instance names and nothing else.
+
 Release 1.2
 ~~~~~~~~~~~
 
@@ -193,8 +215,8 @@ Pinout
 19 north, 31 east and 16 south, each with its bond pad. The committed table is that output.
 It differs from the third pass's table in the die (3455 um, one more than before) and in a
 1 um shift of some pads along their side. The supply pads stand where the plan puts them, but
-the flow names them in netlist order, so ``u_pad_e_vdd_0`` sits on the west side and
-``u_pad_w_vdd_0`` on the south. The table gives the instance names as they are.
+the flow named them in netlist order, so ``u_pad_e_vdd_0`` sat on the west side and
+``u_pad_w_vdd_0`` on the south. Since release 1.3 each stands on the side its name gives.
 
 Bad inputs
 ----------
