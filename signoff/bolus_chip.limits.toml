@@ -107,3 +107,8 @@ max = 8                            # wobble sample input register to laser-code 
 [[goal]]
 figure = "die_area_um2"
 max = 11937025                     # 3,455 um square, the outline at RTL freeze (core at 52% utilization)
+
+# POWER
+[[goal]]
+figure = "power_mw"
+max = 80.0                         # decode phase of the workload run at typical; 97.2 mW on release 1.3
