@@ -332,6 +332,42 @@ test-sram-guard:
 	done
 	@echo "sram guard bench: both planted faults caught"
 
+# POWER BREAKDOWN
+# Power by group, unit and bank from a database and the per-pin activity that sign-off's power
+# run wrote for that database's netlist, at typical. By default the routed database of the last
+# sign-off run with its extraction.
+POWER_RUN ?= build/signoff/$(DESIGN)
+POWER_ODB ?= $(POWER_RUN)/layout/final.odb
+POWER_SPEF ?= $(POWER_RUN)/parasitics/typ_1p20V_25C.spef
+POWER_ACTIVITY ?= $(POWER_RUN)/activity/activity.tcl
+POWER_REPORT ?= $(BUILD)/power_breakdown.txt
+.PHONY: power-breakdown stage-power test-power-breakdown
+power-breakdown:
+	@mkdir -p $(dir $(POWER_REPORT))
+	POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  $(OPENROAD) scripts/power_breakdown.tcl > $(POWER_REPORT:.txt=.log) 2>&1 || \
+	  { grep -A2 "^Error" $(POWER_REPORT:.txt=.log); exit 1; }
+	grep -E "^(POWER|GROUP|UNIT|BANK)" $(POWER_REPORT:.txt=.log) > $(POWER_REPORT)
+	@grep -E "^(POWER|GROUP)" $(POWER_REPORT)
+
+# An unrouted stage (STAGE=3_place or 4_cts) on placement estimates. Sign-off's power run on it
+# writes the activity of that netlist and then stops at extraction, which finds no routed net.
+STAGE ?= 4_cts
+stage-power: $(BUILD)/$(STAGE).odb
+	-signoff run signoff/$(DESIGN).toml --only power -D layout_odb=$(BUILD)/$(STAGE).odb \
+	  --out $(BUILD)/power_$(STAGE) -j 4 > $(BUILD)/power_$(STAGE).log
+	test -s $(BUILD)/power_$(STAGE)/activity/activity.tcl
+	$(MAKE) power-breakdown POWER_ODB=$(BUILD)/$(STAGE).odb POWER_SPEF= \
+	  POWER_ACTIVITY=$(BUILD)/power_$(STAGE)/activity/activity.tcl POWER_REPORT=$(BUILD)/power_$(STAGE).txt
+
+# An activity file that annotates no register must stop the breakdown.
+test-power-breakdown: $(BUILD)/3_2_scan_stitch.odb
+	@mkdir -p $(BUILD)/power_test
+	printf 'set "::so::activity(clk_core)" {2.12e+08 0.5}\n' > $(BUILD)/power_test/activity.tcl
+	! POWER_ODB=$(BUILD)/3_2_scan_stitch.odb POWER_SPEF= POWER_ACTIVITY=$(BUILD)/power_test/activity.tcl \
+	  $(OPENROAD) scripts/power_breakdown.tcl > $(BUILD)/power_test/breakdown.log 2>&1
+	grep "register pins have no activity from the run" $(BUILD)/power_test/breakdown.log
+
 # FULL SIGN-OFF
 # Every stage from a clean checkout to the filled GDS, then the sign-off command with its
 # figures recorded in runs/signoff.csv, then the own checks on the final database. Each step

@@ -10,6 +10,7 @@ patience = 6
 power_run = "test=workload"
 power_from = "decode_start_ns"
 power_to = "decode_end_ns"
+layout_odb = "build/bolus_chip/final.odb"   # -D layout_odb=build/bolus_chip/4_cts.odb --only activity gives an unrouted stage's activity
 
 # DECKS
 # The extra rules run flat in one thread and took 3 h 21 min of the first full pass's drc,
@@ -19,7 +20,7 @@ extra_rules = false
 
 [files]
 synth = "build/bolus_chip/synth.v"
-odb = "build/bolus_chip/final.odb"
+odb = "$layout_odb"
 gds = "build/bolus_chip/final.gds"
 
 # MODES
