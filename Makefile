@@ -368,6 +368,24 @@ test-power-breakdown: $(BUILD)/3_2_scan_stitch.odb
 	  $(OPENROAD) scripts/power_breakdown.tcl > $(BUILD)/power_test/breakdown.log 2>&1
 	grep "register pins have no activity from the run" $(BUILD)/power_test/breakdown.log
 
+# Release 1.4 against release 1.3, cycle by cycle at the chip ports and in the gated banks.
+LOCKSTEP_DIR ?= build/lockstep
+LOCKSTEP_BASE ?= 5d24954
+.PHONY: lockstep test-lockstep
+lockstep:
+	LOCKSTEP_BASE=$(LOCKSTEP_BASE) tests/lockstep/run.sh $(LOCKSTEP_DIR)
+
+# An erasure flag set one cycle late, planted in a copy of rtl/, must fail with a difference.
+test-lockstep:
+	@mkdir -p $(LOCKSTEP_DIR)
+	LOCKSTEP_BASE=$(LOCKSTEP_BASE) tests/lockstep/run.sh --patch tests/lockstep/flag_delay.patch \
+	  $(LOCKSTEP_DIR) > $(LOCKSTEP_DIR)/fault.log 2>&1; \
+	  status=$$?; cat $(LOCKSTEP_DIR)/fault.log; \
+	  [ $$status -ne 0 ] || { echo "lockstep: the planted fault passed"; exit 1; }; \
+	  grep -q "first difference at cycle" $(LOCKSTEP_DIR)/fault.log || \
+	    { echo "lockstep: failed without naming a difference"; exit 1; }
+	@echo "lockstep: planted fault caught"
+
 # FULL SIGN-OFF
 # Every stage from a clean checkout to the filled GDS, then the sign-off command with its
 # figures recorded in runs/signoff.csv, then the own checks on the final database. Each step
