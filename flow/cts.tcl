@@ -198,11 +198,17 @@ proc head_groups {items} {
   return $groups
 }
 
-proc add_group {head leaves} {
-  global clock_driver clock_leaf group_count leaf_count
+proc add_group {head leaves {sized 1}} {
+  global clock_driver clock_leaf group_count leaf_count sized_groups
   set driver [new_buffer $clock_driver driver_[incr group_count] $head [centroid [concat {*}$leaves]]]
+  set last {}
   foreach leaf $leaves {
-    move_sinks $leaf [new_buffer $clock_leaf last_[incr leaf_count] $driver [centroid $leaf]]
+    set net [new_buffer $clock_leaf last_[incr leaf_count] $driver [centroid $leaf]]
+    move_sinks $leaf $net
+    lappend last [[$net getFirstOutput] getInst]
+  }
+  if {$sized} {
+    lappend sized_groups [list [[$driver getFirstOutput] getInst] $last]
   }
 }
 
@@ -259,7 +265,7 @@ proc build_port_group {name forwarded registers root} {
     lappend points [list {} {*}[centroid $items]]
   }
   set driver [new_buffer $clock_driver port_$name $root [legal_point [centroid $points]]]
-  add_group [new_buffer $clock_head port_${name}_forwarded $driver [lrange $forwarded_item 1 2]] [list [list $forwarded_item]]
+  add_group [new_buffer $clock_head port_${name}_forwarded $driver [lrange $forwarded_item 1 2]] [list [list $forwarded_item]] 0
   dict for {gate items} $branches {
     set inst [[ord::get_db_block] findInst $gate]
     set gclk [[$inst findITerm GCLK] getNet]
@@ -268,11 +274,11 @@ proc build_port_group {name forwarded registers root} {
       [$inst findITerm CLK] disconnect
       [$inst findITerm CLK] connect $driver
       place_at $inst [centroid [concat {*}[lindex $groups 0]]]
-      add_group $gclk [lindex $groups 0]
+      add_group $gclk [lindex $groups 0] 0
       set groups [lrange $groups 1 end]
     }
     foreach group $groups {
-      add_group [copy_gate $inst $driver [centroid [concat {*}$group]]] $group
+      add_group [copy_gate $inst $driver [centroid [concat {*}$group]]] $group 0
     }
   }
 }
@@ -322,6 +328,19 @@ foreach {name forwarded capture launch} $interfaces {
   }
 }
 
+# Registers that launch into a port register keep the tree cells of release 1.3 below their
+# heads, like the port groups, so that the port paths keep their launch clock (the worst setup
+# path runs from the write-strategy table into ld_code).
+foreach name [array names port_member] {
+  set pins [lmap pin [get_pins -of_objects [get_cells $name]] {expr {[get_property $pin lib_pin_name] eq "D" ? $pin : [continue]}}]
+  foreach start [get_fanin -to $pins -startpoints_only -flat] {
+    if {[get_property $start lib_pin_name] eq "CLK"} {
+      set port_launch([[sta::sta_to_db_inst [get_cells -of_objects $start]] getName]) 1
+    }
+  }
+}
+puts "PORT LAUNCH [array size port_launch] registers with a path into a port register"
+
 # FORWARDED-CLOCK REGISTERS AT THEIR PADS
 # The placer leaves them by the phase counter (clkout_adc 1.6 mm from its pad), so each is moved
 # to the core edge opposite its pad before its group is built.
@@ -348,6 +367,7 @@ foreach iterm [inputs_on $root] {
   }
 }
 set group_count 0
+set sized_groups {}
 set leaf_count 0
 dict for {name members} $port_groups {
   build_port_group $name {*}$members $root
@@ -356,6 +376,99 @@ foreach net [concat [list $root] [lmap mux $muxes {[$mux findITerm X] getNet}]] 
   build_groups $net
 }
 puts "CLOCK GROUPS $group_count heads and port branches, $leaf_count last-level buffers"
+
+# HEAD COUNT
+# The top tree has clock_tree_fanout heads below each bottom buffer and a level more for every
+# doubling, so one head over clock_head_limit adds a whole level of buf_16.
+set head_count 0
+foreach iterm [inputs_on $root] {
+  set inst [$iterm getInst]
+  if {$inst ni $muxes && ![string match clkbuf_port_* [$inst getName]]} {
+    incr head_count
+  }
+}
+puts "HEADS $head_count on the clk_core root, limit $clock_head_limit"
+if {$head_count > $clock_head_limit} {
+  error "$head_count heads on the clk_core root, over the limit of $clock_head_limit"
+}
+
+# SIZING BELOW THE HEADS
+# Outside the port groups, each last-level buffer and driver is the smallest cell whose output
+# transition at typical stays within 80 ps at its load: the input pins plus the clock
+# wire over the half-perimeter of the pins. A group that clocks an SRAM keeps its cells, since
+# the macro's clock pin moves up to the driver below, and so does one with a port launch
+# register.
+proc net_load {net} {
+  global rc_clock microns
+  set load 0.0
+  set items {}
+  foreach iterm [$net getITerms] {
+    lappend items [sink_item $iterm]
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      set pin [lindex [get_lib_pins */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+      set load [expr {$load + [get_property $pin capacitance]}]
+    }
+  }
+  return [expr {$load + [lindex $rc_clock 1] * [span $items] / double($microns)}]
+}
+
+proc smallest_cell {cells load} {
+  foreach {master limit} $cells {
+    if {$load <= $limit} {
+      return $master
+    }
+  }
+  return $master
+}
+
+proc resize {inst master} {
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+
+proc clocks_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc launches_port {net} {
+  global port_launch
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [info exists port_launch([[$iterm getInst] getName])]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# All last-level buffers of a group take one size, the one its heaviest leaf needs, so that the
+# spread below a head follows the load alone.
+set resized {}
+set kept 0
+foreach entry $sized_groups {
+  lassign $entry driver last
+  set nets [lmap leaf $last {[$leaf getFirstOutput] getNet}]
+  if {[llength [lmap net $nets {expr {[clocks_macro $net] || [launches_port $net] ? 1 : [continue]}}]]} {
+    incr kept
+    continue
+  }
+  set load [tcl::mathfunc::max {*}[lmap net $nets {net_load $net}]]
+  set master [smallest_cell $clock_leaf_sizes $load]
+  foreach leaf $last {
+    resize $leaf $master
+    dict incr resized $master
+  }
+  set master [smallest_cell $clock_driver_sizes [net_load [[$driver getFirstOutput] getNet]]]
+  resize $driver $master
+  dict incr resized $master
+}
+puts "SIZING below the heads: $resized; $kept groups kept, with an SRAM or a register that launches into a port register"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
@@ -761,5 +874,35 @@ estimate_parasitics -placement
 report_stage
 report_tree TREE
 check_clock_fanout
+
+# DEPTH
+# Every register clock pin is three cells below a head: a clock gate, or a buf_1 where there is
+# none.
+proc head_depth {iterm} {
+  set depth 0
+  set inst [[[$iterm getNet] getFirstOutput] getInst]
+  while {![is_gate $inst] && ![string match clkbuf_head_* [$inst getName]] && ![string match clkbuf_port_*_forwarded [$inst getName]]} {
+    incr depth
+    set driver [[[clock_input $inst] getNet] getFirstOutput]
+    if {$driver eq "NULL" || $depth > 8} {
+      return -1
+    }
+    set inst [$driver getInst]
+  }
+  return [expr {$depth + 1}]
+}
+set depths {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  set depth [head_depth $iterm]
+  dict lappend depths $depth [[$iterm getInst] getName]
+}
+dict for {depth names} $depths {
+  puts "DEPTH [llength $names] register clock pins $depth cells below a head"
+}
+if {[dict keys $depths] ne {3}} {
+  error "register clock pins not three cells below a head: [dict keys $depths]"
+}
 
 write_checkpoint 4_cts

@@ -13,3 +13,8 @@ set clock_head sg13g2_buf_1              ;# same drive as the gate cell sg13g2_s
 set clock_driver sg13g2_buf_16
 set clock_leaf sg13g2_buf_8
 set clock_buffer sg13g2_buf_16
+set clock_head_limit 512                 ;# clock_tree_fanout times 2 to the seventh, the top tree's levels
+# Loads in pF at which the typical rise and fall transition below the heads reaches 80 ps, from
+# an input transition of 0.097 ns.
+set clock_leaf_sizes {sg13g2_buf_2 0.033 sg13g2_buf_4 0.063 sg13g2_buf_8 0.133}
+set clock_driver_sizes {sg13g2_buf_4 0.063 sg13g2_buf_8 0.133 sg13g2_buf_16 0.263}
