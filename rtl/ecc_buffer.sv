@@ -453,16 +453,31 @@ module ecc_buffer
     end
   end
 
+  // Each buffer's flags have a gate of their own on the free clock, open only for a clear or a
+  // set of that buffer, so the bank takes its next value in every clocked cycle.
   for (genvar b = 0; b < 2; b++) begin : gen_flags
-    always_ff @(posedge gclk or negedge rst_n) begin
+    logic flags_enable;
+    logic flags_clk;
+
+    assign flags_enable = unit_enable && (flags_clear[b] || (flag_pending && (flag_pending_buffer == 1'(b))));
+
+    clock_gate u_flags_gate (
+      .clk        (clk),
+      .enable     (flags_enable),
+      .test_enable(test_enable),
+      .gated_clk  (flags_clk)
+    );
+
+    always_ff @(posedge flags_clk or negedge rst_n) begin
       if (!rst_n) begin
         erasure_flags[b] <= '0;
-      end else if (flags_clear[b]) begin
-        erasure_flags[b] <= '0;
-      end else if (flag_pending && (flag_pending_buffer == 1'(b))) begin
-        erasure_flags[b][flag_pending_row] <= 1'b1;
+      end else begin
+        erasure_flags[b] <= flags_clear[b] ? '0 : (erasure_flags[b] | (208'(1) << flag_pending_row));
       end
     end
+
+    flags_load: assert property (@(posedge clk) disable iff (!rst_n)
+      flags_enable == (flags_clear[b] || (flag_pending && (flag_pending_buffer == 1'(b)))));
   end
 
   // The flags select comes from the role of buffer 1 instead of decode_select, to keep 208
