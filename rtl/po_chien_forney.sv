@@ -5,6 +5,9 @@ module po_chien_forney
   parameter int LANES = 8
 ) (
   input  logic         clk,
+  input  logic         core_clk,           // free clock beside the unit gate
+  input  logic         unit_enable,
+  input  logic         test_enable,
   input  logic         rst_n,
 
   // BLOCK TERMS
@@ -469,27 +472,59 @@ module po_chien_forney
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic block_slot_enable;
+  logic block_slot_clk;
+  logic block_coefficient_enable;
+  logic block_coefficient_clk;
+
+  assign block_slot_enable = unit_enable && slot_pending;
+  assign block_coefficient_enable = unit_enable && invert_write;
+
+  clock_gate u_block_slot_gate (
+    .clk        (core_clk),
+    .enable     (block_slot_enable),
+    .test_enable(test_enable),
+    .gated_clk  (block_slot_clk)
+  );
+
+  clock_gate u_block_coefficient_gate (
+    .clk        (core_clk),
+    .enable     (block_coefficient_enable),
+    .test_enable(test_enable),
+    .gated_clk  (block_coefficient_clk)
+  );
+
+  block_slot_load: assert property (@(posedge core_clk) disable iff (!rst_n)
+    block_slot_enable == (unit_enable && slot_pending));
+
+  block_coefficient_load: assert property (@(posedge core_clk) disable iff (!rst_n)
+    block_coefficient_enable == (unit_enable && invert_write));
+
+  always_ff @(posedge block_slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < 16; j++) begin
         block_point[j] <= 8'h00;
         block_row[j] <= 8'h00;
+      end
+    end else begin
+      for (int j = 0; j < 15; j++) begin
+        block_point[j] <= block_point[j + 1];
+        block_row[j] <= block_row[j + 1];
+      end
+      block_point[15] <= slot_pending_point;
+      block_row[15] <= slot_pending_row;
+    end
+  end
+
+  always_ff @(posedge block_coefficient_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 16; j++) begin
         block_coefficient[j] <= 8'h00;
       end
     end else begin
-      if (slot_pending) begin
-        for (int j = 0; j < 15; j++) begin
-          block_point[j] <= block_point[j + 1];
-          block_row[j] <= block_row[j + 1];
-        end
-        block_point[15] <= slot_pending_point;
-        block_row[15] <= slot_pending_row;
-      end
-      if (invert_write) begin
-        block_coefficient[0] <= block_inverse;
-        for (int j = 1; j < 16; j++) begin
-          block_coefficient[j] <= block_coefficient[j - 1];
-        end
+      block_coefficient[0] <= block_inverse;
+      for (int j = 1; j < 16; j++) begin
+        block_coefficient[j] <= block_coefficient[j - 1];
       end
     end
   end
@@ -591,23 +626,61 @@ module po_chien_forney
   // The root coefficients are inverted in place during Check and the Horner steps. With the
   // registered inverse the ring has 17 stages, so those 17 cycles bring every slot back to its
   // place inverted once.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic root_slot_enable;
+  logic root_slot_clk;
+  logic root_coefficient_enable;
+  logic root_coefficient_clk;
+
+  assign root_slot_enable = unit_enable && pick_valid;
+  assign root_coefficient_enable = unit_enable && (pick_valid || root_rotate);
+
+  clock_gate u_root_slot_gate (
+    .clk        (core_clk),
+    .enable     (root_slot_enable),
+    .test_enable(test_enable),
+    .gated_clk  (root_slot_clk)
+  );
+
+  clock_gate u_root_coefficient_gate (
+    .clk        (core_clk),
+    .enable     (root_coefficient_enable),
+    .test_enable(test_enable),
+    .gated_clk  (root_coefficient_clk)
+  );
+
+  root_slot_load: assert property (@(posedge core_clk) disable iff (!rst_n)
+    root_slot_enable == (unit_enable && pick_valid));
+
+  root_coefficient_load: assert property (@(posedge core_clk) disable iff (!rst_n)
+    root_coefficient_enable == (unit_enable && (pick_valid || root_rotate)));
+
+  always_ff @(posedge root_slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < 16; j++) begin
         root_point[j] <= 8'h00;
-        root_coefficient[j] <= 8'h00;
         root_row[j] <= 8'h00;
       end
-    end else if (pick_valid) begin
+    end else begin
       for (int j = 0; j < 15; j++) begin
         root_point[j] <= root_point[j + 1];
-        root_coefficient[j] <= root_coefficient[j + 1];
         root_row[j] <= root_row[j + 1];
       end
       root_point[15] <= pick_point;
-      root_coefficient[15] <= pick_odd;
       root_row[15] <= pick_row;
-    end else if (root_rotate) begin
+    end
+  end
+
+  always_ff @(posedge root_coefficient_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 16; j++) begin
+        root_coefficient[j] <= 8'h00;
+      end
+    end else if (pick_valid) begin
+      for (int j = 0; j < 15; j++) begin
+        root_coefficient[j] <= root_coefficient[j + 1];
+      end
+      root_coefficient[15] <= pick_odd;
+    end else begin
       for (int j = 1; j < 16; j++) begin
         root_coefficient[j] <= root_coefficient[j - 1];
       end
@@ -647,13 +720,28 @@ module po_chien_forney
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic stage_enable;
+  logic stage_clk;
+
+  assign stage_enable = unit_enable && stage_capture;
+
+  clock_gate u_stage_gate (
+    .clk        (core_clk),
+    .enable     (stage_enable),
+    .test_enable(test_enable),
+    .gated_clk  (stage_clk)
+  );
+
+  stage_capture_load: assert property (@(posedge core_clk) disable iff (!rst_n)
+    stage_enable == (unit_enable && stage_load));
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < 15; j++) begin
         stage_row[j] <= 8'h00;
         stage_value[j] <= 8'h00;
       end
-    end else if (stage_capture) begin
+    end else begin
       for (int j = 0; j < 15; j++) begin
         stage_row[j] <= search_mode ? root_row[j] : block_row[j];
         stage_value[j] <= accumulator[j];

@@ -65,6 +65,7 @@ module po_corrector
   } setup_t;
 
   logic       gclk;
+  logic       unit_enable;
   logic       busy;
   logic       block_start;
   setup_t     setup_state;
@@ -72,9 +73,12 @@ module po_corrector
   logic       decode_finish;
 
   // CLOCK GATE
+  // The bank gates in the sub-modules sit beside this one on clk and take the same enable.
+  assign unit_enable = busy || decode_start || decode_done;
+
   clock_gate u_clock_gate (
     .clk        (clk),
-    .enable     (busy || decode_start || decode_done),
+    .enable     (unit_enable),
     .test_enable(test_enable),
     .gated_clk  (gclk)
   );
@@ -404,6 +408,9 @@ module po_corrector
     .LANES(Lanes)
   ) u_po_syndrome (
     .clk           (gclk),
+    .core_clk      (clk),
+    .unit_enable   (unit_enable),
+    .test_enable   (test_enable),
     .rst_n         (rst_n),
     .data_lanes    (lane_take),
     .data_last     (data_last),
@@ -503,6 +510,9 @@ module po_corrector
 
   po_key_equation u_po_key_equation (
     .clk             (gclk),
+    .core_clk        (clk),
+    .unit_enable     (unit_enable),
+    .test_enable     (test_enable),
     .rst_n           (rst_n),
     .gamma_clear     (gamma_clear),
     .gamma_step      (scan_take),
@@ -536,6 +546,9 @@ module po_corrector
     .LANES(Lanes)
   ) u_po_chien_forney (
     .clk              (gclk),
+    .core_clk         (clk),
+    .unit_enable      (unit_enable),
+    .test_enable      (test_enable),
     .rst_n            (rst_n),
     .slot_load        (scan_take),
     .slot_point       (flag_point),

@@ -3,6 +3,9 @@ module po_key_equation
   import bolus_gf_pkg::*;
 (
   input  logic         clk,
+  input  logic         core_clk,          // free clock beside the unit gate
+  input  logic         unit_enable,
+  input  logic         test_enable,
   input  logic         rst_n,
 
   // BLOCK TERMS
@@ -386,7 +389,39 @@ module po_key_equation
   // LOCATOR, CORRECTION POLYNOMIAL AND WINDOW
   // After BmEnd the window holds a copy of Lambda that shifts its coefficients, top first,
   // into the factor for Psi, while Lambda itself stays in place for Omega.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Lambda and B load in the same cycles and share a gate. swap only selects the source of B.
+  logic locator_enable;
+  logic locator_clk;
+  logic window_enable;
+  logic window_clk;
+
+  assign locator_enable = unit_enable && (state == BmStart || locator_update);
+  assign window_enable = unit_enable && (state == BmStart || state == BmEnd || window_update);
+
+  clock_gate u_locator_gate (
+    .clk        (core_clk),
+    .enable     (locator_enable),
+    .test_enable(test_enable),
+    .gated_clk  (locator_clk)
+  );
+
+  clock_gate u_window_gate (
+    .clk        (core_clk),
+    .enable     (window_enable),
+    .test_enable(test_enable),
+    .gated_clk  (window_clk)
+  );
+
+  locator_load: assert property (@(posedge core_clk) disable iff (!rst_n)
+    locator_enable == (unit_enable && (state == BmStart || state == Update)));
+
+  previous_load: assert property (@(posedge core_clk) disable iff (!rst_n)
+    locator_enable == (unit_enable && (state == BmStart || previous_update)));
+
+  window_load: assert property (@(posedge core_clk) disable iff (!rst_n)
+    window_enable == (unit_enable && (state == BmStart || state == BmEnd || state == Update || state == Product)));
+
+  always_ff @(posedge locator_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < 9; j++) begin
         locator[j] <= 8'h00;
@@ -395,7 +430,7 @@ module po_key_equation
       for (int j = 0; j < 9; j++) begin
         locator[j] <= (j == 0) ? 8'h01 : 8'h00;
       end
-    end else if (locator_update) begin
+    end else begin
       locator[0] <= scale_product[0];
       for (int j = 1; j < 9; j++) begin
         locator[j] <= scale_product[j] ^ previous_product[j - 1];
@@ -403,7 +438,7 @@ module po_key_equation
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge locator_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < 8; j++) begin
         previous[j] <= 8'h00;
@@ -412,11 +447,11 @@ module po_key_equation
       for (int j = 0; j < 8; j++) begin
         previous[j] <= (j == 0) ? 8'h01 : 8'h00;
       end
-    end else if (previous_update && swap) begin
+    end else if (swap) begin
       for (int j = 0; j < 8; j++) begin
         previous[j] <= locator[j];
       end
-    end else if (previous_update) begin
+    end else begin
       previous[0] <= 8'h00;
       for (int j = 1; j < 8; j++) begin
         previous[j] <= previous[j - 1];
@@ -424,7 +459,7 @@ module po_key_equation
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < 9; j++) begin
         window[j] <= 8'h00;
@@ -438,7 +473,7 @@ module po_key_equation
       for (int j = 0; j < 9; j++) begin
         window[j] <= locator[j];
       end
-    end else if (window_update) begin
+    end else begin
       window[0] <= next_window;
       for (int j = 1; j < 9; j++) begin
         window[j] <= window[j - 1];
@@ -447,7 +482,22 @@ module po_key_equation
   end
 
   // ERRATA LOCATOR PSI = LAMBDA * GAMMA
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic psi_enable;
+  logic psi_clk;
+
+  assign psi_enable = unit_enable && (state == BmEnd || psi_step);
+
+  clock_gate u_psi_gate (
+    .clk        (core_clk),
+    .enable     (psi_enable),
+    .test_enable(test_enable),
+    .gated_clk  (psi_clk)
+  );
+
+  psi_load: assert property (@(posedge core_clk) disable iff (!rst_n)
+    psi_enable == (unit_enable && (state == BmEnd || (state == Product && count <= 4'd8))));
+
+  always_ff @(posedge psi_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int m = 0; m < 17; m++) begin
         psi[m] <= 8'h00;
@@ -456,7 +506,7 @@ module po_key_equation
       for (int m = 0; m < 17; m++) begin
         psi[m] <= 8'h00;
       end
-    end else if (psi_step) begin
+    end else begin
       psi[0] <= vector_product[0];
       for (int m = 1; m < 16; m++) begin
         psi[m] <= psi[m - 1] ^ vector_product[m];

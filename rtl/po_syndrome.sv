@@ -5,6 +5,9 @@ module po_syndrome
   parameter int LANES = 8
 ) (
   input  logic               clk,
+  input  logic               core_clk,        // free clock beside the unit gate
+  input  logic               unit_enable,
+  input  logic               test_enable,
   input  logic               rst_n,
   input  logic [LANES-1:0]   data_lanes,      // lanes that take this row
   input  logic               data_last,       // row 207 of the group
@@ -20,6 +23,8 @@ module po_syndrome
   logic [7:0] accumulator [LANES][16];
   logic [7:0] hold [LANES][16];
   logic [7:0] update [LANES][16];
+  logic [LANES-1:0] hold_enable;
+  logic [LANES-1:0] hold_clk;
 
   // LANE REGISTERS
   // Every lane has its own valid and last flops, so no enable reaches more than one lane.
@@ -67,17 +72,28 @@ module po_syndrome
   end
 
   // HOLD BANK
+  // Each lane has its own gate, because a take shifts only the lanes that still hold columns.
   for (genvar n = 0; n < LANES; n++) begin : g_hold
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign hold_enable[n] = unit_enable && (lane_last[n] || hold_shift[n]);
+
+    clock_gate u_hold_gate (
+      .clk        (core_clk),
+      .enable     (hold_enable[n]),
+      .test_enable(test_enable),
+      .gated_clk  (hold_clk[n])
+    );
+
+    hold_lane_load: assert property (@(posedge core_clk) disable iff (!rst_n)
+      hold_enable[n] == (unit_enable && (lane_last[n] || hold_shift[n])));
+
+    always_ff @(posedge hold_clk[n] or negedge rst_n) begin
       if (!rst_n) begin
         for (int i = 0; i < 16; i++) begin
           hold[n][i] <= 8'h00;
         end
-      end else if (lane_last[n]) begin
-        hold[n] <= update[n];
-      end else if (hold_shift[n]) begin
+      end else begin
         for (int i = 0; i < 16; i++) begin
-          hold[n][i] <= (n == LANES - 1) ? 8'h00 : hold[(n + 1) % LANES][i];
+          hold[n][i] <= lane_last[n] ? update[n][i] : (n == LANES - 1) ? 8'h00 : hold[(n + 1) % LANES][i];
         end
       end
     end
