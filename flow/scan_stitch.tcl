@@ -133,33 +133,78 @@ proc group_branches {order branch} {
 
 # A synchronizer's first stage may feed only its own second stage and the next flop of its
 # branch. At a chain's end scan_out would read a possibly metastable flop, and before a branch
-# crossing it would feed a lockup latch. Such a flop trades places with its predecessor.
+# crossing it would feed a lockup latch. Such a flop trades places with the nearest earlier flop
+# of its run that is not a first stage, since a run of the rc_clk branch can end on several.
 proc keep_first_stages_inside {order branch} {
   set last [expr {[llength $order] - 1}]
   for {set index 1} {$index <= $last} {incr index} {
     set inst [lindex $order $index]
     if {![string match *first_stage* [$inst getName]]} continue
     if {$index < $last && [dict get $branch $inst] eq [dict get $branch [lindex $order $index+1]]} continue
-    set before [lindex $order $index-1]
-    if {[string match *first_stage* [$before getName]] || [dict get $branch $before] ne [dict get $branch $inst]} {
+    set found -1
+    for {set earlier [expr {$index - 1}]} {$earlier >= 0} {incr earlier -1} {
+      set before [lindex $order $earlier]
+      if {[dict get $branch $before] ne [dict get $branch $inst]} break
+      if {![string match *first_stage* [$before getName]]} {
+        set found $earlier
+        break
+      }
+    }
+    if {$found < 0} {
       error "no flop of its branch can follow [$inst getName] in its chain"
     }
-    lset order $index-1 $inst
+    lset order $found $inst
     lset order $index $before
   }
   return $order
+}
+
+# SYNCHRONIZER FIRST STAGES
+# Each first stage is left out of the strips and stitched just ahead of the flop that its Q
+# drives, its own next stage, so that it is never alone in a branch's run of a chain.
+proc next_stage {inst} {
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] findMTerm SCD] ne "NULL"} {
+      return [$iterm getInst]
+    }
+  }
+  error "first stage [$inst getName] drives no scan flop"
+}
+
+set ahead_of {}
+set strip_flops {}
+foreach flop $flops {
+  set inst [lindex $flop 0]
+  if {[string match *first_stage* [$inst getName]]} {
+    dict lappend ahead_of [next_stage $inst] $inst
+  } else {
+    lappend strip_flops $flop
+  }
+}
+puts "FIRST STAGES [llength [concat {*}[dict values $ahead_of]]] stitched ahead of their next stage"
+
+proc with_first_stages {order ahead_of} {
+  set stitched {}
+  foreach inst $order {
+    if {[dict exists $ahead_of $inst]} {
+      lappend stitched {*}[dict get $ahead_of $inst]
+    }
+    lappend stitched $inst
+  }
+  return $stitched
 }
 
 # CHAIN ORDER
 # The flops are cut by x into one strip per chain. Each chain runs north up the west half of
 # its strip and back south down the east half, in 20 um bands that alternate direction, so
 # that both of its ends lie near the scan pads on the south edge.
-set flops [lsort -real -index 1 $flops]
+set strip_flops [lsort -real -index 1 $strip_flops]
+set strip_count [llength $strip_flops]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set length [expr {$count / $scan_chains + ($chain < $count % $scan_chains ? 1 : 0)}]
-  set strip [lrange $flops $start [expr {$start + $length - 1}]]
+  set length [expr {$strip_count / $scan_chains + ($chain < $strip_count % $scan_chains ? 1 : 0)}]
+  set strip [lrange $strip_flops $start [expr {$start + $length - 1}]]
   incr start $length
   set half [expr {$length / 2}]
   set order {}
@@ -185,7 +230,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  set order [group_branches $order $branch]
+  set order [group_branches [with_first_stages $order $ahead_of] $branch]
 
   lappend chains [keep_first_stages_inside $order $branch]
 }
