@@ -178,6 +178,16 @@ name = "sram_stuck_bit"
 patch = "tests/faults/sram_stuck_bit.patch"
 fails = "bench:run/test=mbist"
 
+[[fault]]
+name = "root_slot_gate_open"
+patch = "tests/faults/root_slot_gate_open.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "erasure_flags_other_buffer"
+patch = "tests/faults/erasure_flags_other_buffer.patch"
+fails = "bench:run/test=workload"
+
 # The synthesized netlist is edited in place, because a new synthesis for one lost reset
 # would take about four minutes.
 [[fault]]
