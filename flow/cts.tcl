@@ -743,14 +743,14 @@ proc collect_need {inst target} {
 }
 
 proc pad_tree {inst given} {
-  global need clock_pad_step clock_buffer pad_count
+  global need clock_pad_step clock_pad_buffer pad_count
   if {$need([$inst getName]) > 100} return
   set count [expr {int(floor(($need([$inst getName]) - $given) / $clock_pad_step + 0.5))}]
   if {$count > 0} {
     set input [clock_input $inst]
     set net [$input getNet]
     for {set index 0} {$index < $count} {incr index} {
-      set net [new_buffer $clock_buffer pad_[incr pad_count] $net [center_of $inst]]
+      set net [new_buffer $clock_pad_buffer pad_[incr pad_count] $net [center_of $inst]]
     }
     $input disconnect
     $input connect $net
@@ -792,8 +792,10 @@ foreach inst [$block getInsts] {
   set time [mean_arrival $inst]
   if {$time eq "" || $time - $target < $clock_pad_step} continue
   set wanted [expr {[output_arrival [$parent getInst]] - ($time - $target)}]
+  # A tree net takes moved heads only up to the fanout limit.
   set best [lindex [lsort -real -index 0 [lmap entry $tree_outputs {
     expr {[distance [center_of [lindex $entry 0]] [center_of $inst]] <= $clock_hook_span * $microns
+      && [llength [inputs_on [[[lindex $entry 0] getFirstOutput] getNet]]] < $clock_leaf_sinks
       ? [list [expr {abs([lindex $entry 1] - $wanted)}] [lindex $entry 0]] : [continue]}}]] 0 1]
   if {$best ne "" && $best ne [$parent getInst]} {
     [clock_input $inst] disconnect
@@ -827,6 +829,7 @@ foreach pass {1 2} {
 # was tried as well: the clock gate cell then drives the macro pin at up to 533 ps.
 set sram_clocks 0
 set sram_drivers 0
+set sram_leaves 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm A_CLK]
@@ -844,11 +847,15 @@ foreach inst [$block getInsts] {
   $pin disconnect
   $pin connect $target
   incr sram_clocks
-  if {![llength [inputs_on [[$leaf getFirstOutput] getNet]]]} {
-    error "last-level buffer [$leaf getName] drives nothing once its SRAM clock pin is moved"
+  # A last-level buffer that clocked the macro alone is removed with its net.
+  set net [[$leaf getFirstOutput] getNet]
+  if {![llength [inputs_on $net]]} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+    incr sram_leaves
   }
 }
-puts "SRAM CLOCKS $sram_clocks macro clock pins moved one level up, $sram_drivers of them to a buffer of their own"
+puts "SRAM CLOCKS $sram_clocks macro clock pins moved one level up, $sram_drivers of them to a buffer of their own, $sram_leaves last-level buffers removed"
 
 # PORT BUDGETS ON THE TREE
 # The SDC is read again once the tree is built, so the port delays count from the mean clock

@@ -44,6 +44,7 @@ step "SRAM guard bench on planted faults" make test-sram-guard
 step "current density check on good and bad inputs" make test-current-density
 step "IR drop map on good and bad inputs" make test-ir-map
 step "port skew and utilization scripts on bad inputs" make test-port-skew
+step "power breakdown on an activity that annotates no register" make test-power-breakdown
 
 echo "${failures[*]:+failed steps: ${failures[*]}}"
 echo "ci: $passed passed, $failed failed"

@@ -7,7 +7,8 @@ set clock_tree_fanout 4                  ;# heads below one bottom tree buffer
 set clock_trunk_step 600                 ;# um between trunk buffers from the pad
 set clock_hook_span 700                  ;# um, how far a port driver may move to a better tree net
 set clock_balance_quantile 0.9           ;# arrival at typical that earlier subtrees are padded to
-set clock_pad_step 0.085                 ;# ns, a buf_16 driving one buf_16 at typical
+set clock_pad_step 0.085                 ;# ns, a balance buffer driving one buf_16 at typical
+set clock_pad_buffer sg13g2_buf_8        ;# as fast as a buf_16 into one buf_16, at half its power
 set clock_slew_limit 0.150               ;# ns at typical, the specification's clock-pin slew
 set clock_head sg13g2_buf_1              ;# same drive as the gate cell sg13g2_slgcp_1
 set clock_driver sg13g2_buf_16
