@@ -295,3 +295,153 @@ are the result.
      - the assertion ``bist_one_macro`` in ``ecc_buffer`` (at most one
        macro's BIST memory enable high), which is live in every bench run,
        during bench run mbist
+
+Power recovery review
+---------------------
+
+Release 1.4 brings the decode-phase power to the goal of 80 mW with bank clock gates in the
+RTL and a tree sized to its loads. The approach was reviewed first, which gave rows PR-1 to
+PR-4. The change plan (which banks get a gate, where each enable comes from, what the tree
+does with the new gates) was then reviewed against the specification alone, with concrete
+cases worked through it, which gave rows PR-5 to PR-12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - PR-1
+     - A bank gate written inside ``po_key_equation``, ``po_syndrome`` or
+       ``po_chien_forney`` takes its unit's gated clock. The tree script
+       copies as heads only the gates on the ``clk_core`` root, so the new
+       gate hangs under a last-level buffer as a plain sink and drives its
+       bank itself, about 1.0 ns and 1.26 ns of slew at slow for 64
+       registers.
+     - serious
+     - Every new gate takes ``clk_core`` (the sub-modules' new ``core_clk``
+       input) with the unit's enable as one term of its own enable, and no
+       gate hangs below another.
+     - tree stage: every register clock pin three cells below a head
+       (9,575 register clock pins on the gated RTL), or the stage stops. Clock-pin slew at sign-off on the
+       release run, not yet run.
+   * - PR-2
+     - Gating 2,000 to 3,000 registers at about 24 registers a head adds 80
+       to 120 heads to 402. Above 512 heads the top tree takes an eighth
+       level of 256 ``buf_16``, about 5 mW and 0.13 ns more insertion at
+       slow.
+     - serious
+     - The breakdown gives the top tree (9.47 mW) and the cost of a head
+       (gate 4.7 uW, driver 19 uW). The tree stage stops above 512 heads.
+     - the breakdown record of release 1.3, and the tree stage's head count
+       (448 on the ``clk_core`` root on the gated RTL)
+   * - PR-3
+     - A mutant that holds one term of a new enable at 1 changes no output
+       while the bank keeps a hold multiplexer, and the locked bench can't
+       answer it.
+     - serious
+     - A gated bank has no hold multiplexer, its gate opens exactly when it
+       loads, and an assertion beside each gate states the load condition.
+     - bench runs with the assertions on (17 of 17), the planted faults
+       ``root_slot_gate_open`` and ``erasure_flags_other_buffer`` (caught by
+       the workload run), and sign-off's mutants on the gated RTL (26 of 30
+       and 15 of 20, no survivor in the new code)
+   * - PR-4
+     - The worst setup path, ``strategy[129]`` to ``ld_code[10]`` at +0.021
+       ns, captures in the laser port group. Sizing that branch down brings
+       its clock 23 to 48 ps earlier and the slack below zero.
+     - serious
+     - Drivers and last-level buffers are sized only outside the port groups,
+       which keep their cells.
+     - sign-off setup at slow in func and mbist on the release run, not yet
+       run
+   * - PR-5
+     - Keeping the laser port group's cells holds only the capture clock of
+       ``ld_code[10]``. Its launch register ``strategy[129]`` sits in a group
+       that is sized, whose last-level ``buf_8`` becomes a ``buf_4``: its
+       clock comes about 36 ps later at typical and 50 ps at slow, and the
+       +0.021 ns slack becomes about -0.03 ns.
+     - serious
+     - Groups with a register that launches into a port register keep their
+       cells too (680 registers).
+     - tree stage report (``PORT LAUNCH``, groups kept); sign-off setup at
+       slow on the release run, not yet run
+   * - PR-6
+     - The gates alone save about 15.4 mW net of their heads, against 17.2 mW
+       needed, which leaves about 81.8 mW. The plan gave no figure for the
+       sizing, and the two savings overlap.
+     - serious
+     - The sizing was measured on release 1.3's own placement (95.5 to
+       85.2 mW at the tree stage), and the two changes together are judged at
+       placement and after the tree with the same breakdown.
+     - runs/power_breakdown.rst, runs/power_recovery.rst, and sign-off power
+       on the release run, not yet run
+   * - PR-7
+     - The hold-lane gates were written for four lanes with ``n == 3 ? 0``.
+       At ``PO_LANES`` of 8, lane 3 would take zero instead of lane 4's
+       syndromes, one column a group would go uncorrected, and lanes 4 to 7
+       would get no gate.
+     - serious
+     - One gate a lane, generated over ``PO_LANES``, with the last lane
+       taking zero.
+     - PO unit bench at 4, 6, 8 and 12 lanes with the assertions on
+   * - PR-8
+     - Where a bank loads only while its unit's gate is open, the unit's term
+       in the bank's enable is redundant, and a mutant that holds it at 1
+       changes nothing. The same holds for the erasure flags.
+     - minor
+     - None in the design: the unit's enable stays a term of every bank
+       gate's enable, as the clock plan asks. The assertion beside each gate
+       is written apart from the enable, so that a mutant of any load term
+       fails it. A mutant of the unit's term stays an equivalent mutant that
+       sign-off's proof may or may not settle.
+     - sign-off mutants on the gated RTL: no survivor in the new code in
+       this draw
+   * - PR-9
+     - The verification list had only the top testbench and the unit
+       benches. The top testbench checks latency and sweep limits, not exact
+       cycles, so an enable one cycle late would stall the correction queue
+       and pass every listed run.
+     - serious
+     - A lockstep check runs release 1.3's RTL and the new RTL side by side
+       over all twelve bench runs and compares every chip port and every
+       gated bank in every cycle. The probe bench, the four-state simulation
+       and the scan shift simulation stay in the landing and release runs.
+     - ``make lockstep`` (no difference in any run) and ``make
+       test-lockstep`` (an erasure flag set one cycle late is found, which
+       the bench itself passes)
+   * - PR-10
+     - The erasure-flag gates take the buffer control's unit enable, an OR of
+       about 35 terms in about four levels, then an AND with a load term of
+       two levels: five or six levels, against the three-level rule of the
+       plan.
+     - minor
+     - The unit's term stays, as the clock plan asks. The load terms
+       themselves are flops and one level. The clock-gating setup check of
+       each gate copy is timed in every mode.
+     - tree stage timing at slow on placement parasitics: the 14 copies of the
+       two erasure-flag gates have +4.365 ns of setup at their enable, the
+       tightest new gates (the Chien slot gates) +0.209 ns; sign-off's
+       clock-gating checks on the release run, not yet run
+   * - PR-11
+     - At release 1.3's fill of about 25 registers a head, the 2,280 gated
+       registers take about 90 heads, so the count may reach about 492, not
+       the 400 to 430 that the plan gave.
+     - minor
+     - The head count is read from the tree stage of the gated RTL, and the
+       stage stops above 512.
+     - tree stage head count: 448 on the ``clk_core`` root on the gated RTL
+   * - PR-12
+     - Sizing by each leaf's load gives neighbouring leaves below one head
+       different cells, about 45 ps apart at typical and 65 ps at slow,
+       which the balancing step can't remove because it pads whole
+       subtrees.
+     - minor
+     - All last-level buffers of a group take one size, the one its heaviest
+       leaf needs.
+     - tree stage skew report on the gated RTL, 1st to 99th percentile:
+       0.210 ns at slow, 0.199 ns at typical and 0.185 ns at fast, against
+       0.28 ns (release 1.3: 0.192, 0.114 and 0.136 ns)

@@ -326,8 +326,10 @@ Test clocks and clock gates
 In ``shift`` and ``capture`` a ``test_clock_mux`` in front of each of
 ``rc_clk`` and ``spi_sck`` selects ``clk_core`` when ``test_mode`` is high, so
 every flop shifts and captures on the core clock pad at 20 MHz. Every unit has one ``clock_gate``
-(``sg13g2_slgcp_1`` behind the wrapper) whose test enable is ``scan_en``. The
-phase counter, the reset synchronizers and the SPI shifter are not gated.
+(``sg13g2_slgcp_1`` behind the wrapper) whose test enable is ``scan_en``. In the PO corrector
+and the buffer control, banks that seldom load also have gates of their own beside the unit's,
+on ``clk_core`` (see Power recovery). The phase counter, the reset synchronizers and the SPI
+shifter are not gated.
 
 Clock tree
 ~~~~~~~~~~
@@ -338,10 +340,13 @@ the tree builder, in three parts that are each balanced by construction.
 - Last levels. Every register sits exactly three cells below a head. A head is
   a copy of its unit's clock gate (``sg13g2_slgcp_1``), or a ``sg13g2_buf_1``
   for registers without a gate, which has the gate cell's drive and transition
-  and tracks it over the corners. Below each head are a ``sg13g2_buf_16``
-  driver and at most eight ``sg13g2_buf_8``, each clocking at most eight
-  registers within 80 um. A head serves at most eight such buffers within
-  300 um and is placed among its registers.
+  and tracks it over the corners. Below each head are a driver and at most
+  eight last-level buffers, each clocking at most eight registers within
+  80 um. A head serves at most eight such buffers within 300 um and is placed
+  among its registers. The driver and the last-level buffers are sized to
+  their load (see Power recovery), except in the port groups, the groups of
+  registers that launch into a port register and the SRAM groups, which
+  keep a ``sg13g2_buf_16`` driver and ``sg13g2_buf_8`` buffers.
 - Top tree. A binary tree of ``sg13g2_buf_16`` over the heads, halved by count
   so that every head is at the same depth, with each parent halfway between
   its children and moved off the macros. A trunk with a buffer every 600 um
@@ -356,7 +361,7 @@ the tree builder, in three parts that are each balanced by construction.
 
 Wire lengths still differ where heads are sparse or a tree buffer had to leave
 a macro, so the stage measures the arrival at typical and pads the earliest
-subtrees with ``sg13g2_buf_16`` up to the 90th percentile, after moving any
+subtrees with ``sg13g2_buf_8`` up to the 90th percentile, after moving any
 later head to an earlier tree net nearby. The test clock multiplexers get
 small trees of their own, hooked to the core tree at the depth that puts their
 heads level with the others. That balance holds in ``shift`` only, since the
@@ -1177,13 +1182,141 @@ A trial with 2 um TopMetal1 straps every 30 um moved the worst link only from
 0.943 to 0.918, because the link carries the rail's current and not a cell's,
 so the grid is not changed for it.
 
+Power recovery
+--------------
+
+Release 1.3 drew 97.2 mW in the decode window of the workload run at typical, and the goal is
+80.0 mW in the same window, run and corner, with no change of function or of the cycle
+behaviour at any port. The breakdown of release 1.3 (runs/power_breakdown.rst) puts 69.1 mW in
+the clock tree and the registers. Every unit had one gate, open whenever the unit was busy, so
+in the decode window the PO corrector's 4,270 registers and the buffer control's 1,453 were
+clocked in over 99% of cycles while fewer than 8% of their register-cycles loaded a new value.
+Below each head sat a ``buf_16`` driver and ``buf_8`` last-level buffers whatever their load,
+and these drew 24.4 mW, more than the register clock pins. Release 1.4 changes both.
+
+Bank gates
+~~~~~~~~~~
+
+Banks that load in under 2% of the window's cycles get a gate of their own. Each gate below
+cites its bank's row of the breakdown.
+
+.. list-table:: Bank gates (release 1.4)
+   :header-rows: 1
+   :widths: 30 10 12 48
+
+   * - Gate
+     - Registers
+     - Loaded (1.3)
+     - Enable, besides the unit's own
+   * - ``u_po_syndrome.g_hold[n].u_hold_gate``, one a lane
+     - 4 x 128
+     - 0.006
+     - ``lane_last[n] || hold_shift[n]``
+   * - ``u_po_key_equation.u_psi_gate``
+     - 136
+     - 0
+     - ``state == BmEnd || psi_step``
+   * - ``u_po_key_equation.u_locator_gate`` (``locator``, ``previous``)
+     - 136
+     - 0
+     - ``state == BmStart || locator_update``
+   * - ``u_po_key_equation.u_window_gate``
+     - 72
+     - 0
+     - ``state == BmStart || state == BmEnd || window_update``
+   * - ``u_po_chien_forney.u_block_slot_gate`` (``block_point``, ``block_row``)
+     - 256
+     - 0.0004
+     - ``slot_pending``
+   * - ``u_po_chien_forney.u_block_coefficient_gate``
+     - 128
+     - 0.0004
+     - ``invert_write``
+   * - ``u_po_chien_forney.u_root_slot_gate`` (``root_point``, ``root_row``)
+     - 256
+     - 0
+     - ``pick_valid``
+   * - ``u_po_chien_forney.u_root_coefficient_gate``
+     - 128
+     - 0
+     - ``pick_valid || root_rotate``
+   * - ``u_po_chien_forney.u_stage_gate`` (``stage_row``, ``stage_value``)
+     - 240
+     - 0, 0.010
+     - ``stage_capture``
+   * - ``u_ecc_buffer.gen_flags[b].u_flags_gate``, one a buffer
+     - 2 x 208
+     - 0
+     - ``flags_clear[b] || (flag_pending && flag_pending_buffer == b)``
+
+Every bank gate follows the same rules.
+
+- Its clock is ``clk_core`` itself, the clock of the unit's own gate, so the tree script copies
+  it as a head at the common depth. No gate hangs below another gate.
+- Its enable is the unit gate's enable AND the bank's load condition. The load terms are flops
+  or one to three levels of logic of flops. The PO corrector's unit enable is one OR3 of
+  flops, and the buffer control's about four levels.
+- The bank has no hold multiplexer. Its D takes the new value in every cycle, and the gate
+  opens exactly when the bank loads, so a gate held open corrupts the bank. The erasure flags
+  take ``erasure_flags | (1 << flag_pending_row)`` unless cleared.
+- An assertion beside each gate states the load condition, where it can in the unit's own
+  terms (``state == Product && count <= 8`` for ``psi_step``), so that a change of any load
+  term fails it in the bench runs.
+- The asynchronous reset still reaches every register, and every gate is closed after reset.
+  Synchronizer flops are never gated. ``scan_en`` opens every gate in shift, and in capture each
+  gate follows its scan-loaded enable flops.
+
+The hold lanes have a gate each, because a take shifts only the lanes that still hold columns.
+They are generated over ``PO_LANES``. At four lanes the 14 gates hold 2,280 registers, of
+which about 2,230 are held off in an average decode cycle.
+
+Left on their unit's gate are banks that load in most cycles (the syndrome accumulators, the
+key equation's syndrome and factor, the Chien coefficients), banks that rely on a clear that
+is not among their load terms (``erasure_poly``, ``forney`` and the Chien accumulator, which
+would need flops that anticipate the clear by a cycle), banks whose load comes through about
+eight levels of evaluation logic (the Chien terms), and small or many-condition banks (the
+correction ring and queue, the buffer control's request, read-data and fill registers). The PI
+decoder keeps its one gate, which already holds it off in 72% of the window.
+
+Tree below the heads
+~~~~~~~~~~~~~~~~~~~~
+
+Each driver below a head and its last-level buffers are sized to their load. A group's
+last-level buffers take one size, the smallest of ``buf_2``, ``buf_4`` and ``buf_8`` whose
+output transition at typical stays within 80 ps at the heaviest leaf's load (pin capacitance
+plus the clock wire over the pins' half-perimeter). The driver is then the smallest of
+``buf_4``, ``buf_8`` and ``buf_16`` by the same rule. One size a group keeps the spread below a
+head to what the loads give. Three kinds of group keep ``buf_16`` and ``buf_8``:
+
+- the port groups, whose registers carry the port budgets and the port-skew figures;
+- groups with a register that launches into a port register, so that the port paths keep
+  their launch clock (the worst setup path of release 1.3 runs from ``strategy[129]`` into
+  ``ld_code[10]``);
+- groups that clock an SRAM, whose clock pin moves up to the driver.
+
+The top tree serves up to 512 heads with seven levels below a fanout of four. One more head
+would add an eighth level of 256 ``buf_16``, about 7 mW, so the tree stage stops above 512
+heads. It also stops if any register clock pin is not exactly three cells below a head.
+
+Judging before routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each change is judged by the same breakdown at placement and after the tree, before any
+detailed route. ``make stage-power STAGE=3_place`` or ``STAGE=4_cts`` runs sign-off's power
+run on the stage's database for the activity of its netlist (the run then stops at
+extraction, which finds no routed net) and the breakdown on placement parasitics. Release
+1.3's own databases, judged the same way, are the reference. The figures are in
+runs/power_recovery.rst.
+
 Scan
 ----
 
 Every flop is a scan flop. The flow stitches four chains by placement and
 balances them to within one flop, as the reference "Chip DFT simulation:
 scan chains and ATPG test in detail" recommends in its section "Scan chain
-structure and principle", under the scan chain connection rules. That section
+structure and principle", under the scan chain connection rules. The 16
+synchronizer first stages are left out of that split and each is stitched just
+ahead of its own next stage, so a chain can hold up to 16 more. That section
 allows chains to differ by up to 10%, and we hold them closer. The first
 synthesis at 4 PO lanes has 9,542 flops, so a chain holds 2,385 or 2,386,
 somewhat above the 1,000 to 2,000 flops that the same rules suggest, and one

@@ -8,6 +8,8 @@ Bolus-ODC is the wobble, write-strategy and ECC controller chip of an archival D
 
 **The design is not signed off.** The only open group is goals: the laser-edge error above 1x, which the slot code cannot meet (see Status), stands in signoff/pending. Every other group passes, setup and hold in every mode (func, mbist, shift and scan capture) and corner, electrical rules, clocks, DRC and LVS of the filled GDS, routing, antennas, power, IR drop, equivalence and gate-level simulation among them, and so do the own checks on the final database. Release 1.3 adds the scan capture mode, times the SPI inputs from the falling edge that a mode-0 master launches them on, and places each supply pad on the side its name gives. Release 1.2 (commit 9be506a, tag `v1.2`) was also OPEN on the goals alone; release 1.1 (commit 7b18f9a) was OPEN on setup, electrical rules and the goals; release 1.0 (commit 757ea93) ended in SIGNOFF FAIL on the port skew in shift. The run record is runs/release_1_3.rst; every figure below comes from that run, commit 5d24954, unless its row names another.
 
+**Release 1.4 is in progress**: power recovery to the new goal of 80 mW in the decode window (97.2 mW on release 1.3), with the RTL frozen anew at commit dd732ee. Fourteen bank clock gates in the PO corrector and the buffer control hold about 2,230 registers off in an average decode cycle, and the tree below each head is sized to its load. Judged after the tree stage on placement parasitics, the decode window draws 71.3 mW against 95.5 mW for release 1.3 judged the same way (runs/power_recovery.rst, from the breakdown in runs/power_breakdown.rst). No routed run or sign-off of 1.4 has been made yet, so every figure in the table below is still release 1.3's, and the 1.3 figures now leave the power goal open.
+
 ![release GDS](runs/layout.png)
 
 The filled GDS of release 1.3, Metal2 to Metal5 (drawn by flow/picture.py): the ten SRAMs in two columns, the spine between them, the north and south bands and the pad ring.
@@ -35,7 +37,7 @@ Slack is sign-off's, on its own extraction, the worst of each mode at each corne
 | starting utilization | 52% | 52% at the floorplan, 54.8% on the final database | `make utilization` |
 | static IR drop at 1.25 times peak power | 2% per rail (1.6% at the workload) | 0.49% on VDD (5.91 mV), 0.46% on VSS at the workload; 0.62% scaled | runs/release_1_3.rst |
 | supply current density at that power | < 70% of the LEF DC limit | 0 of 1,341,895 shapes over, worst 0.606 of the bar on Metal1 | `make current-density` |
-| power | reported | 97.2 mW in the decode phase (12.8 mW of it in the pad cells) | runs/release_1_3.rst |
+| power, decode window of the workload run at typical | <= 80.0 mW | 97.2 mW on release 1.3 (12.8 mW of it in the pad cells), missed; 71.3 mW for 1.4 after the tree stage on placement parasitics, not a sign-off figure | runs/release_1_3.rst, runs/power_recovery.rst |
 | scan chains | 4, balanced within one flop | 2,392, 2,392, 2,392 and 2,391 flops with 6 lockup latches; every chain shifts with 0 mismatches | `make scan-shift` |
 | no control output unknown after reset | none | none, on the final netlist | `make four-state` |
 | antennas, router violations | none | 0 and 0 | runs/release_1_3.rst |
@@ -46,7 +48,7 @@ Slack is sign-off's, on its own extraction, the worst of each mode at each corne
 
 ## RTL freeze
 
-The RTL is frozen at commit 966f829. Its synthesized scan netlist has 78,795 logic cells and 9,567 flip-flops at 4 PO lanes. At the 52% starting utilization that gives a core of 2,755 um and a die of 3,455 um by 3,455 um, 11,937,025 um2, within the specification's goal and larger than the pad ring's 3,240 um. The planned size is corrected per unit in doc/plan.rst and runs/sizing.rst.
+The RTL is frozen at commit dd732ee, which adds the bank clock gates of the power recovery to the freeze of commit 966f829 (doc/plan.rst, Power recovery). Its synthesized scan netlist has 74,838 logic cells and 9,567 flip-flops at 4 PO lanes; the gated banks lost their hold multiplexers (78,795 cells at 966f829). The outline is that of the first freeze: at its 52% starting utilization a core of 2,755 um and a die of 3,455 um by 3,455 um, 11,937,025 um2, lie within the specification's goal and larger than the pad ring's 3,240 um. The planned size is corrected per unit in doc/plan.rst and runs/sizing.rst.
 
 ## Tools
 
@@ -60,7 +62,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/bolus_chip.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check (which also fails a chain crossing between clock trees without a lockup latch), the constraint check on an SDC that stops part way, the four-state reset check on the synthesized netlist, the probe bench, the SRAM wrapper's guard bench (`make sram-guard`), and each own check once on a bad input that it must reject.
 
-Flow targets: `make synth`, `make place`, `make cts`, `make route` (global route with repair in each mode, detailed route, and five ECO passes, each on the extraction of the database before it, the third under the mbist constraints and the fourth repairing hold in capture, also alone as `make eco`), `make gds`, and `make trial-timing BUILD=<folder>` for judging an RTL change at global placement. `make signoff` rebuilds everything from a clean checkout to the filled GDS, runs `signoff run signoff/bolus_chip.toml --record` and then the own checks on the final database. From a clean checkout it takes about 4 h 30 min on this machine (4 h 54 min for release 1.3): about three hours of flow, then an hour and a quarter of sign-off, whose DRC and LVS decks take about an hour each side by side. While working we run the sign-off in groups with `--only` and an `--out` of their own. The sign-off leaves out the kit's extra DRC rules (`decks.extra_rules = false` in signoff/bolus_chip.toml), as a design of over 10,000 cells does; on the first full pass they ran 3 h 21 min in one thread and found nothing. Own checks: `make scan-shift`, `make four-state`, `make probe-bench`, `make current-density`, `make ir-map`, `make utilization`, `make port-skew`, each with a `test-` target on a bad input, and `make test-eco`, an ECO whose route is cut short. Hand-off, from the final database: `make handoff` (GDS, abstract LEF, Liberty models and SPEF at three corners, netlists, the SDC of each mode, each read back), `make pinout` (rewrites doc/pinout.rst), `make mbist-final` (the bench's MBIST run on the final netlist) and their `test-` targets. Make `build/` a link to a cache folder before a long run.
+Flow targets: `make synth`, `make place`, `make cts`, `make route` (global route with repair in each mode, detailed route, and five ECO passes, each on the extraction of the database before it, the third under the mbist constraints and the fourth repairing hold in capture, also alone as `make eco`), `make gds`, and `make trial-timing BUILD=<folder>` for judging an RTL change at global placement. `make signoff` rebuilds everything from a clean checkout to the filled GDS, runs `signoff run signoff/bolus_chip.toml --record` and then the own checks on the final database. From a clean checkout it takes about 4 h 30 min on this machine (4 h 54 min for release 1.3): about three hours of flow, then an hour and a quarter of sign-off, whose DRC and LVS decks take about an hour each side by side. While working we run the sign-off in groups with `--only` and an `--out` of their own. The sign-off leaves out the kit's extra DRC rules (`decks.extra_rules = false` in signoff/bolus_chip.toml), as a design of over 10,000 cells does; on the first full pass they ran 3 h 21 min in one thread and found nothing. Own checks: `make scan-shift`, `make four-state`, `make probe-bench`, `make current-density`, `make ir-map`, `make utilization`, `make port-skew`, each with a `test-` target on a bad input, and `make test-eco`, an ECO whose route is cut short. Power: `make power-breakdown` splits the last sign-off run's power by group, unit and bank, and `make stage-power STAGE=3_place` or `STAGE=4_cts` does the same on an unrouted stage, with the activity that sign-off's power run writes for that stage's netlist before it stops at extraction. `make lockstep` runs release 1.3's RTL (commit 5d24954, taken from the repository's history) beside today's over the twelve bench runs and compares every chip port and every gated bank in every cycle, and `make test-lockstep` plants an erasure flag set one cycle late. Hand-off, from the final database: `make handoff` (GDS, abstract LEF, Liberty models and SPEF at three corners, netlists, the SDC of each mode, each read back), `make pinout` (rewrites doc/pinout.rst), `make mbist-final` (the bench's MBIST run on the final netlist) and their `test-` targets. Make `build/` a link to a cache folder before a long run.
 
 ## Layout of the repository
 
@@ -82,6 +84,7 @@ Flow targets: `make synth`, `make place`, `make cts`, `make route` (global route
 Closed: the full-size RTL of every unit at 4 PO lanes, pipelined for 106 MHz, the reference model and top testbench with mutants and coverage in CI, a probe bench for checks inside the chip, the constraints by mode (func, mbist, scan shift and scan capture) with the tester's timing set, planted project faults, and the flow from synthesis to the filled GDS by make, with a constructed clock tree, repair on global routes in every mode and five ECO passes on the routed database. On release 1.3 every sign-off group but the goals passes, setup, hold, electrical rules, clocks, DRC and LVS among them, and the own checks pass.
 
 Open on release 1.3:
+- **Power.** 97.2 mW in the decode window against the goal of 80 mW. Release 1.4 holds the change (see above); its release run is still to be made.
 - **Laser edges.** The laser run's edge error is above T/16 at 2.4x, 4x and 8x (signoff/pending has a row for each). The 16-bit slot code at 26.5 MHz cannot carry the multipulse strategy's edges at these speeds (doc/plan.rst, doc/design_review.rst CR-1), which is a conflict within the requirements.
 - **Global route overflow (DR-8).** The global route routes with no overflow and ends at 3 after its repairs (56 on release 1.2), at the east column's middle channel mouth; the detailed route converges to 0 violations regardless. signoff/pending has a row for it.
 - **Mutants.** Nine survivors of the top bench: two are caught by the probe bench, four are equivalent in legal use and three change only what the specification leaves open (doc/plan.rst). One of the four, the guard without its first term, fails the SRAM wrapper's own bench.
