@@ -1315,8 +1315,8 @@ Every flop is a scan flop. The flow stitches four chains by placement and
 balances them to within one flop, as the reference "Chip DFT simulation:
 scan chains and ATPG test in detail" recommends in its section "Scan chain
 structure and principle", under the scan chain connection rules. The 16
-synchronizer first stages are left out of that split and each is stitched just
-ahead of its own next stage, so a chain can hold up to 16 more. That section
+synchronizer first stages are each stitched just ahead of their own next stage,
+and the split counts them with it, so the chains still differ by at most one. That section
 allows chains to differ by up to 10%, and we hold them closer. The first
 synthesis at 4 PO lanes has 9,542 flops, so a chain holds 2,385 or 2,386,
 somewhat above the 1,000 to 2,000 flops that the same rules suggest, and one

@@ -198,14 +198,33 @@ proc with_first_stages {order ahead_of} {
 # The flops are cut by x into one strip per chain. Each chain runs north up the west half of
 # its strip and back south down the east half, in 20 um bands that alternate direction, so
 # that both of its ends lie near the scan pads on the south edge.
+# A flop weighs one more for each first stage that rides ahead of it, and the strips are cut
+# by weight, so that the chains stay within one flop of each other.
+proc weight {flop} {
+  global ahead_of
+  set inst [lindex $flop 0]
+  return [expr {1 + ([dict exists $ahead_of $inst] ? [llength [dict get $ahead_of $inst]] : 0)}]
+}
+
 set strip_flops [lsort -real -index 1 $strip_flops]
-set strip_count [llength $strip_flops]
+set left $count
 set chains {}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set length [expr {$strip_count / $scan_chains + ($chain < $strip_count % $scan_chains ? 1 : 0)}]
-  set strip [lrange $strip_flops $start [expr {$start + $length - 1}]]
-  incr start $length
+  set target [expr {int(round(double($left) / ($scan_chains - $chain)))}]
+  set taken 0
+  set end $start
+  while {$end < [llength $strip_flops]} {
+    set next [weight [lindex $strip_flops $end]]
+    if {$chain < $scan_chains - 1 && $taken + $next > $target && $taken + $next - $target > $target - $taken} break
+    incr taken $next
+    incr end
+    if {$chain < $scan_chains - 1 && $taken >= $target} break
+  }
+  set strip [lrange $strip_flops $start [expr {$end - 1}]]
+  set length [llength $strip]
+  set start $end
+  set left [expr {$left - $taken}]
   set half [expr {$length / 2}]
   set order {}
   foreach part [list [lrange $strip 0 [expr {$half - 1}]] [lrange $strip $half end]] direction {up down} {
