@@ -395,9 +395,10 @@ if {$head_count > $clock_head_limit} {
 # SIZING BELOW THE HEADS
 # Outside the port groups, each last-level buffer and driver is the smallest cell whose output
 # transition at typical stays within 80 ps at its load: the input pins plus the clock
-# wire over the half-perimeter of the pins. A group that clocks an SRAM keeps its cells, since
-# the macro's clock pin moves up to the driver below, and so does one with a port launch
-# register.
+# wire over the half-perimeter of the pins. A group with a port launch register keeps its
+# cells. A group that clocks an SRAM keeps its driver, since the macro's clock pin moves up to
+# it: with the driver's delay alone the macro stays ahead of the registers that capture its
+# read data, and its head is not padded.
 proc net_load {net} {
   global rc_clock microns
   set load 0.0
@@ -451,10 +452,11 @@ proc launches_port {net} {
 # spread below a head follows the load alone.
 set resized {}
 set kept 0
+set macro_drivers 0
 foreach entry $sized_groups {
   lassign $entry driver last
   set nets [lmap leaf $last {[$leaf getFirstOutput] getNet}]
-  if {[llength [lmap net $nets {expr {[clocks_macro $net] || [launches_port $net] ? 1 : [continue]}}]]} {
+  if {[llength [lmap net $nets {expr {[launches_port $net] ? 1 : [continue]}}]]} {
     incr kept
     continue
   }
@@ -464,11 +466,15 @@ foreach entry $sized_groups {
     resize $leaf $master
     dict incr resized $master
   }
+  if {[llength [lmap net $nets {expr {[clocks_macro $net] ? 1 : [continue]}}]]} {
+    incr macro_drivers
+    continue
+  }
   set master [smallest_cell $clock_driver_sizes [net_load [[$driver getFirstOutput] getNet]]]
   resize $driver $master
   dict incr resized $master
 }
-puts "SIZING below the heads: $resized; $kept groups kept, with an SRAM or a register that launches into a port register"
+puts "SIZING below the heads: $resized; $kept groups kept with a register that launches into a port register, $macro_drivers drivers kept for an SRAM"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
@@ -734,6 +740,12 @@ proc collect_need {inst target} {
       set time [mean_arrival $child]
       if {$time eq ""} continue
       set value [expr {$target - $time}]
+      # A head that clocks an SRAM is never delayed, so the macro stays ahead of the registers
+      # that capture its read data.
+      if {[llength [lmap iterm [registers_below [[$child getFirstOutput] getNet]] {
+          expr {[[[$iterm getInst] getMaster] isBlock] ? 1 : [continue]}}]]} {
+        set value 0.0
+      }
       set need([$child getName]) $value
     }
     set least [expr {min($least, $value)}]
