@@ -337,7 +337,7 @@ cases worked through it, which gave rows PR-5 to PR-12.
      - The breakdown gives the top tree (9.47 mW) and the cost of a head
        (gate 4.7 uW, driver 19 uW). The tree stage stops above 512 heads.
      - the breakdown record of release 1.3, and the tree stage's head count
-       (448 on the ``clk_core`` root on the gated RTL)
+       (456 on the ``clk_core`` root on the gated RTL)
    * - PR-3
      - A mutant that holds one term of a new enable at 1 changes no output
        while the bank keeps a hold multiplexer, and the locked bench can't
@@ -366,7 +366,7 @@ cases worked through it, which gave rows PR-5 to PR-12.
        +0.021 ns slack becomes about -0.03 ns.
      - serious
      - Groups with a register that launches into a port register keep their
-       cells too (680 registers).
+       cells too (680 registers, 37 groups on the gated RTL).
      - tree stage report (``PORT LAUNCH``, groups kept); sign-off setup at
        slow on the release run, not yet run
    * - PR-6
@@ -377,8 +377,9 @@ cases worked through it, which gave rows PR-5 to PR-12.
      - The sizing was measured on release 1.3's own placement (95.5 to
        85.2 mW at the tree stage), and the two changes together are judged at
        placement and after the tree with the same breakdown.
-     - runs/power_breakdown.rst, runs/power_recovery.rst, and sign-off power
-       on the release run, not yet run
+     - runs/power_breakdown.rst, runs/power_recovery.rst (71.1 mW at the
+       tree stage), and sign-off power of a routed trial, 73.3 mW
+       (runs/power_route_trial.rst); the release run is not yet made
    * - PR-7
      - The hold-lane gates were written for four lanes with ``n == 3 ? 0``.
        At ``PO_LANES`` of 8, lane 3 would take zero instead of lane 4's
@@ -422,7 +423,8 @@ cases worked through it, which gave rows PR-5 to PR-12.
      - The unit's term stays, as the clock plan asks. The load terms
        themselves are flops and one level. The clock-gating setup check of
        each gate copy is timed in every mode.
-     - tree stage timing at slow on placement parasitics: the 14 copies of the
+     - tree stage timing of commit e703bed at slow on placement parasitics:
+       the 14 copies of the
        two erasure-flag gates have +4.365 ns of setup at their enable, the
        tightest new gates (the Chien slot gates) +0.209 ns; sign-off's
        clock-gating checks on the release run, not yet run
@@ -433,7 +435,7 @@ cases worked through it, which gave rows PR-5 to PR-12.
      - minor
      - The head count is read from the tree stage of the gated RTL, and the
        stage stops above 512.
-     - tree stage head count: 448 on the ``clk_core`` root on the gated RTL
+     - tree stage head count: 456 on the ``clk_core`` root on the gated RTL
    * - PR-12
      - Sizing by each leaf's load gives neighbouring leaves below one head
        different cells, about 45 ps apart at typical and 65 ps at slow,
@@ -443,5 +445,5 @@ cases worked through it, which gave rows PR-5 to PR-12.
      - All last-level buffers of a group take one size, the one its heaviest
        leaf needs.
      - tree stage skew report on the gated RTL, 1st to 99th percentile:
-       0.210 ns at slow, 0.199 ns at typical and 0.185 ns at fast, against
+       0.187 ns at slow, 0.133 ns at typical and 0.141 ns at fast, against
        0.28 ns (release 1.3: 0.192, 0.114 and 0.136 ns)

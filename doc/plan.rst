@@ -344,9 +344,10 @@ the tree builder, in three parts that are each balanced by construction.
   eight last-level buffers, each clocking at most eight registers within
   80 um. A head serves at most eight such buffers within 300 um and is placed
   among its registers. The driver and the last-level buffers are sized to
-  their load (see Power recovery), except in the port groups, the groups of
-  registers that launch into a port register and the SRAM groups, which
-  keep a ``sg13g2_buf_16`` driver and ``sg13g2_buf_8`` buffers.
+  their load (see Power recovery), except in the port groups and the groups
+  of registers that launch into a port register, which keep a
+  ``sg13g2_buf_16`` driver and ``sg13g2_buf_8`` buffers. An SRAM group keeps
+  its ``sg13g2_buf_16`` driver.
 - Top tree. A binary tree of ``sg13g2_buf_16`` over the heads, halved by count
   so that every head is at the same depth, with each parent halfway between
   its children and moved off the macros. A trunk with a buffer every 600 um
@@ -1286,13 +1287,18 @@ last-level buffers take one size, the smallest of ``buf_2``, ``buf_4`` and ``buf
 output transition at typical stays within 80 ps at the heaviest leaf's load (pin capacitance
 plus the clock wire over the pins' half-perimeter). The driver is then the smallest of
 ``buf_4``, ``buf_8`` and ``buf_16`` by the same rule. One size a group keeps the spread below a
-head to what the loads give. Three kinds of group keep ``buf_16`` and ``buf_8``:
+head to what the loads give. Two kinds of group keep ``buf_16`` and ``buf_8``:
 
 - the port groups, whose registers carry the port budgets and the port-skew figures;
 - groups with a register that launches into a port register, so that the port paths keep
   their launch clock (the worst setup path of release 1.3 runs from ``strategy[129]`` into
-  ``ld_code[10]``);
-- groups that clock an SRAM, whose clock pin moves up to the driver.
+  ``ld_code[10]``).
+
+A group that clocks an SRAM keeps its ``buf_16`` driver, because the macro's clock pin moves
+up to it, and sizes its last level. The balancing step never pads a head that clocks an SRAM,
+so that the macro stays ahead of the registers that capture its read data. In a routed trial
+with the whole SRAM group kept and padded, the macro's clock came 0.28 ns after its read-data
+register's and one read path missed setup by 0.017 ns (runs/power_route_trial.rst).
 
 The top tree serves up to 512 heads with seven levels below a fanout of four. One more head
 would add an eighth level of 256 ``buf_16``, about 7 mW, so the tree stage stops above 512

@@ -200,3 +200,12 @@ corner. Area is the placed standard-cell area with the ten SRAMs.
      - 3 (0 as routed)
      - 0 router violations, DRC and LVS pass
      - 54.8% (sign-off's utilisation)
+   * - `power_route_trial <power_route_trial.rst>`_ (gated RTL dd732ee, tree of e703bed, working
+       build folder)
+     - ECO database, unfilled; sign-off power, slack, clocks and electrical only
+     - -0.017 in func and mbist (sign-off, extracted; one SRAM read path)
+     - -0.017 (setup, sign-off)
+     - +0.081 (fast, sign-off)
+     - 0 (0 as routed)
+     - 0 router violations; DRC and LVS not run
+     - not measured

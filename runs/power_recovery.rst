@@ -34,29 +34,34 @@ By group
      - 1.3 tree
      - 1.3 tree, sized
      - 1.4 tree
+     - 1.4 tree, final
    * - Top tree
      - 0.02
      - 0.03
      - 9.16
      - 10.62
      - 9.85
+     - 9.65
    * - Heads
      - 1.44
      - 1.53
      - 1.77
      - 1.28
      - 1.36
+     - 1.38
    * - Below the heads
      - 0
      - 0
      - 24.12
      - 13.20
      - 9.80
+     - 9.78
    * - Register clock pins
      - 49.13
      - 35.10
      - 25.03
      - 24.79
+     - 16.54
      - 16.54
    * - Register data, output and leakage
      - 19.89
@@ -64,13 +69,16 @@ By group
      - 8.40
      - 8.34
      - 7.31
+     - 7.33
    * - Combinational and repair buffers
      - 9.22
      - 8.66
      - 9.63
      - 9.64
      - 9.03
+     - 9.00
    * - SRAMs
+     - 4.53
      - 4.53
      - 4.53
      - 4.53
@@ -82,12 +90,19 @@ By group
      - 12.83
      - 12.83
      - 12.82
+     - 12.82
    * - Total
      - 97.37
      - 77.31
      - 95.47
      - 85.23
      - 71.25
+     - 71.05
+
+The column "1.4 tree" is the tree stage of commit e703bed, which the routed trial
+(runs/power_route_trial.rst) took on to 73.3 mW at sign-off. "1.4 tree, final" is the tree
+stage of commit 378cbfd, in which an SRAM group sizes its last level but keeps its driver and
+an SRAM head is never padded, on the balanced scan stitch of 51d092d.
 
 After the tree, clock and sequential power falls from 68.5 to 44.9 mW. Sizing alone takes
 10.2 mW off release 1.3's tree, and the bank gates take about 14 mW more, in the register
@@ -154,37 +169,58 @@ The tree stage
 
    * - Item
      - Release 1.3
-     - Release 1.4
+     - 1.4 (e703bed)
+     - 1.4 final (378cbfd)
    * - Heads on the ``clk_core`` root
      - 359
      - 448
+     - 456
    * - Last-level buffers
      - 2,211
      - 2,527
+     - 2,521
    * - Cells sized below the heads (``buf_2``, ``buf_4``, ``buf_8``)
      - none
      - 1,733, 913, 12 (49 groups kept)
+     - 1,722, 961, 11 (37 groups and 12 SRAM drivers kept)
    * - Balance buffers
      - 134 ``buf_16``
      - 326 ``buf_8``
+     - 304 ``buf_8``
    * - Skew at slow, typical, fast (1st to 99th percentile, ns)
      - 0.192, 0.114, 0.136
      - 0.210, 0.199, 0.185
+     - 0.187, 0.133, 0.141
    * - Mean insertion at slow (ns)
      - 3.251
      - 3.234
+     - 3.274
    * - Worst clock-pin slew at typical (ps)
      - 58
      - 99
+     - 100
    * - Slack after the stage's repair (setup, hold; ns)
      - -0.711, +0.076
      - -0.395, +0.074
+     - -0.273, +0.076
 
-Skew at typical rose from 0.114 to 0.199 ns and stays within the 0.28 ns budget at every
-corner. A trial with no driver smaller than ``buf_8`` gave the same skew (0.199 ns at typical),
-so the spread does not come from the drivers, and it was not kept. The balancing step now pads
-more subtrees, because the groups that keep their cells (port groups, their launch registers
-and the SRAM groups) run ahead of the sized ones. Its buffers are ``buf_8``.
+On e703bed, skew at typical rose from 0.114 to 0.199 ns. A trial with no driver smaller than
+``buf_8`` gave the same skew (0.199 ns at typical), so the spread did not come from the
+drivers, and that trial was not kept. It came from the groups that kept their cells (port
+groups, their launch registers and the SRAM groups), which ran ahead of the sized ones and
+were padded. With the SRAM groups sized below their driver (378cbfd), skew is back to 0.133 ns
+at typical and 0.187 ns at slow, within the 0.28 ns budget. The registers below an SRAM head
+are no longer padded, so the earliest register now arrives 0.4 ns ahead of the mean at slow
+(2.859 against 3.274 ns); hold repair at the stage covers them (+0.076 ns).
+
+The SRAM read paths at slow on placement parasitics, worst of each macro's read-data
+registers: on 378cbfd they range from -0.208 ns (``u_buf0_ram0``) to +0.606 ns, against
+-0.178 to +0.374 ns on release 1.3's tree stage, and ``u_buf1_ram3``, which failed the routed
+trial, reads -0.017 ns, against -0.120 ns in an intermediate tree stage whose SRAM heads were still
+padded. On ``u_buf0_ram0`` the macro's own
+head arrives 0.39 ns after the head of its read-data registers on an unpadded branch, and its
+A_DOUT net runs through two long-wire buffers. Whether the ECO passes close these paths, as
+they did on release 1.3, has not been routed.
 
 Function
 --------
@@ -200,5 +236,6 @@ Function
 Not run
 -------
 
-Global and detailed routing, the ECO passes and sign-off were not run on this flow here. The
-hold and setup figures above are the tree stage's own, on placement parasitics.
+The final tree stage (378cbfd) was not routed. The tree of e703bed was, in the routed trial
+(runs/power_route_trial.rst), with four sign-off groups. The hold and setup figures above are
+the tree stage's own, on placement parasitics.

@@ -8,7 +8,7 @@ Bolus-ODC is the wobble, write-strategy and ECC controller chip of an archival D
 
 **The design is not signed off.** The only open group is goals: the laser-edge error above 1x, which the slot code cannot meet (see Status), stands in signoff/pending. Every other group passes, setup and hold in every mode (func, mbist, shift and scan capture) and corner, electrical rules, clocks, DRC and LVS of the filled GDS, routing, antennas, power, IR drop, equivalence and gate-level simulation among them, and so do the own checks on the final database. Release 1.3 adds the scan capture mode, times the SPI inputs from the falling edge that a mode-0 master launches them on, and places each supply pad on the side its name gives. Release 1.2 (commit 9be506a, tag `v1.2`) was also OPEN on the goals alone; release 1.1 (commit 7b18f9a) was OPEN on setup, electrical rules and the goals; release 1.0 (commit 757ea93) ended in SIGNOFF FAIL on the port skew in shift. The run record is runs/release_1_3.rst; every figure below comes from that run, commit 5d24954, unless its row names another.
 
-**Release 1.4 is in progress**: power recovery to the new goal of 80 mW in the decode window (97.2 mW on release 1.3), with the RTL frozen anew at commit dd732ee. Fourteen bank clock gates in the PO corrector and the buffer control hold about 2,230 registers off in an average decode cycle, and the tree below each head is sized to its load. Judged after the tree stage on placement parasitics, the decode window draws 71.3 mW against 95.5 mW for release 1.3 judged the same way (runs/power_recovery.rst, from the breakdown in runs/power_breakdown.rst). No routed run or sign-off of 1.4 has been made yet, so every figure in the table below is still release 1.3's, and the 1.3 figures now leave the power goal open.
+**Release 1.4 is in progress**: power recovery to the new goal of 80 mW in the decode window (97.2 mW on release 1.3), with the RTL frozen anew at commit dd732ee. Fourteen bank clock gates in the PO corrector and the buffer control hold about 2,230 registers off in an average decode cycle, and the tree below each head is sized to its load. Judged after the tree stage on placement parasitics, the decode window draws 71.1 mW against 95.5 mW for release 1.3 judged the same way (runs/power_recovery.rst, from the breakdown in runs/power_breakdown.rst). A routed trial of an earlier tree read 73.3 mW at sign-off's power check, with electrical rules and clocks passing, and missed setup by 0.017 ns on one SRAM read path, which the tree stage has been changed for since (runs/power_route_trial.rst). No release run of 1.4 has been made yet, so every figure in the table below is still release 1.3's, and the 1.3 figures now leave the power goal open.
 
 ![release GDS](runs/layout.png)
 
@@ -37,7 +37,7 @@ Slack is sign-off's, on its own extraction, the worst of each mode at each corne
 | starting utilization | 52% | 52% at the floorplan, 54.8% on the final database | `make utilization` |
 | static IR drop at 1.25 times peak power | 2% per rail (1.6% at the workload) | 0.49% on VDD (5.91 mV), 0.46% on VSS at the workload; 0.62% scaled | runs/release_1_3.rst |
 | supply current density at that power | < 70% of the LEF DC limit | 0 of 1,341,895 shapes over, worst 0.606 of the bar on Metal1 | `make current-density` |
-| power, decode window of the workload run at typical | <= 80.0 mW | 97.2 mW on release 1.3 (12.8 mW of it in the pad cells), missed; 71.3 mW for 1.4 after the tree stage on placement parasitics, not a sign-off figure | runs/release_1_3.rst, runs/power_recovery.rst |
+| power, decode window of the workload run at typical | <= 80.0 mW | 97.2 mW on release 1.3 (12.8 mW of it in the pad cells), missed; 1.4 not yet released: 71.1 mW after its tree stage on placement parasitics, 73.3 mW at sign-off on a routed trial of an earlier tree | runs/release_1_3.rst, runs/power_recovery.rst, runs/power_route_trial.rst |
 | scan chains | 4, balanced within one flop | 2,392, 2,392, 2,392 and 2,391 flops with 6 lockup latches; every chain shifts with 0 mismatches | `make scan-shift` |
 | no control output unknown after reset | none | none, on the final netlist | `make four-state` |
 | antennas, router violations | none | 0 and 0 | runs/release_1_3.rst |
