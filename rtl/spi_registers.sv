@@ -203,7 +203,13 @@ module spi_registers (
   end
 
   assign speed_8x = control[3];
-  assign write_enable = control[4];
+  // The write path is enabled only while the wobble path is out of reset and not about to
+  // enter it: with the NCO held at its reset phase the channel bits have no timing. The
+  // request term drops the enable in the cycle CONTROL lands, one edge before the NCO jumps
+  // to its reset phase, so no bit advance is taken across the jump. The register term keeps
+  // it low until the NCO leaves reset. The write path then clears its pipeline and ld_code
+  // stays erase, as when write_enable falls, and starts again as when it rises.
+  assign write_enable = control[4] && !wobble_reset_request && !wobble_reset_register;
   assign probe = control[5];
   assign nco_frequency = {nco_frequency_high, nco_frequency_low};
   assign proportional_shift = loop_gain[3:0];

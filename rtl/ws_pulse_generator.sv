@@ -60,8 +60,9 @@ module ws_pulse_generator (
   // the write path and saturates. The carry out of the fraction in that addition is recovered
   // from bit 27 of the sum, so only the two outcomes of the increment are registered. The
   // one-hot copies are kept apart to limit the load on each. The recovery assumes that
-  // nco_phase moved by exactly nco_increment, which an asynchronous wobble reset while writing
-  // breaks for one shift.
+  // nco_phase moved by exactly nco_increment. A wobble reset breaks that at its asynchronous
+  // jump, so write_enable is already low at the edge before the jump and stays low until the
+  // NCO leaves reset (spi_registers).
   logic       saturated_last;
   logic [1:0] whole_last;
   logic       parity_last;
