@@ -286,8 +286,9 @@ each ``clkout_host`` period is possible in both directions.
 
 The host words pass an 8-word FIFO. ``wr_ready`` is launched high when at
 least two entries are free, the write path is out of reset and no write-path
-reset is pending. At nominal 8x the NCO takes 1.974 channel bits a core cycle
-and the host can deliver 2, a margin of 1.3%.
+reset is pending. With ``write_enable`` at 0 the write path takes 9 words
+before ``wr_ready`` stays low. At nominal 8x the NCO takes 1.974 channel bits
+a core cycle and the host can deliver 2, a margin of 1.3%.
 
 Read channel
 ~~~~~~~~~~~~
@@ -367,8 +368,8 @@ are ignored until ``spi_csn`` rises, so there are no burst accesses.
      - Value
    * - ``spi_sck`` period
      - at least 50 ns
-   * - ``spi_sck`` high and low times
-     - at least 20 ns each
+   * - ``spi_sck`` low and high times
+     - low for at least half the period, high for at least 20 ns
    * - ``spi_csn`` falling to the first rising edge
      - at least 25 ns
    * - Last rising edge to ``spi_csn`` rising
@@ -796,7 +797,8 @@ counter reaches 63 and clears when it reaches 0.
      - 15:0
      - sequence number of the block now draining, else of the last drained
        block. The count starts at 0 after a read-path reset, advances for
-       every block started by ``rc_sync``, dropped or not, and wraps.
+       every block started by ``rc_sync``, dropped or not, and wraps. The
+       first block after ``rst_n`` or a read-path reset is number 0.
    * - EDC_FAIL (0x07)
      - 15:0
      - bit s is 1 when sector s of that block failed its EDC. Cleared when a
@@ -1005,7 +1007,9 @@ Resets at the ports
        next ``rc_sync`` starts a block, whose sector 0 is the next byte the
        stream sends. STATUS bits 0, 1 and 12, overrun, BLOCK_SEQUENCE,
        EDC_FAIL, PO_FAILED, PI_ERASURES, DROPPED_BLOCKS, PO_SWEEP_CYCLES and
-       FIFO_DROPPED are cleared.
+       FIFO_DROPPED are cleared. After ``read_reset`` is cleared, the bytes
+       at the first two ``rc_clk`` edges are dropped, and a block can start
+       from the third.
    * - write path
      - ``wr_ready`` falls at its next launch phase. The reset asserts at the
        following ``clkout_host`` rising edge, 5 to 8 core cycles after the
@@ -1018,8 +1022,15 @@ Resets at the ports
    * - wobble path
      - Wobble samples are ignored and the NCO holds its reset phase, so the
        write path takes no channel bits. ADIP_STATUS, ADIP_DATA and PLL lock
-       are cleared. The path leaves reset one core cycle after the bit is
-       cleared, and lock and ADIP sync are found again from the samples.
+       are cleared. With ``write_enable`` set, the write path stops in the
+       core cycle the CONTROL write lands, as when ``write_enable`` falls.
+       Channel bits already in its pipeline are discarded, and ``ld_code``
+       is erase at every launch phase from the next one until the release
+       (unless the probe is on). The path leaves reset one core cycle after
+       the bit is cleared, and lock and ADIP sync are found again from the
+       samples. Writing then starts again in that cycle as when
+       ``write_enable`` rises, with the NCO from its reset phase and the
+       next channel bit not yet taken.
 
 A read-path reset is released about two ``rc_clk`` periods and two or three
 core cycles after ``read_reset`` is cleared, once the ``rc_clk`` side is out of

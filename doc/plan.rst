@@ -532,9 +532,14 @@ for each reset alone are these.
   wobble paths go on
   undisturbed.
 - The wobble-path reset stops the NCO at its reset phase and clears the PLL
-  and ADIP state. Wobble samples are ignored. The write path sees no
-  channel-bit advance while the NCO is held, so it stops consuming words and
-  ``wr_ready`` falls once its FIFO is full. The read path goes on undisturbed.
+  and ADIP state. Wobble samples are ignored. With the NCO held the channel
+  bits have no timing, so the write path's enable is dropped for the whole
+  reset, from the cycle the CONTROL write lands, one edge before the NCO
+  jumps to its reset phase. The write path then clears its pipeline and
+  ``ld_code`` stays erase, as when ``write_enable`` falls, and it stops
+  consuming words, so ``wr_ready`` falls once its FIFO is full. On release
+  the enable returns with the NCO, as when ``write_enable`` rises. The read
+  path goes on undisturbed.
 
 Soft resets never touch the SPI shifter, the register map or the MBIST
 controller. Each soft-reset bit is released by writing it 0. The write and
@@ -870,7 +875,10 @@ the pad count at 92 and the multipulse strategy on chip, and these
 requirements conflict. The slot code's slots grow to about one T at 8x, and
 an edge list falls short by the count above, so no code within them carries
 the strategy's edges at every speed. We keep the slot code and state its
-edge error at each speed instead. A bench run measures every laser edge
+edge error at each speed instead. A slot carries the level of the eighth of T
+that its NCO phase falls in (interface document, Laser codes), so an edge lies up to half a
+slot from its NCO-timed time, which is NCO_FREQ/2^29 T: 0.062 T at 1x, 0.148 T at 2.4x,
+0.247 T at 4x (0x01F96E52) and 0.494 T at 8x (0x0FCB7290). A bench run measures every laser edge
 against its ideal NCO-timed time at 1x, 2.4x, 4x and 8x and prints the worst
 error in T as ``FIGURE laser_edge_error_T_<speed>``, and an error above T/16
 at any speed is a listed miss. No figure from that run is given here.

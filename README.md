@@ -32,7 +32,7 @@ Slack is sign-off's, on its own extraction, the worst of each mode at each corne
 | PO sweep, worst-case correctable block | <= 9,568 cycles | 9,568 cycles | bench run workload |
 | block latency, last byte in to last user byte out | <= 200,000 cycles | 140,767 cycles | bench run workload |
 | wobble sample register to laser-code register | <= 8 cycles | 6 cycles | bench run latency |
-| laser edge error | <= T/16 at every speed | 0.062 T at 1x, 0.148 T at 2.4x, 0.246 T at 4x, 0.487 T at 8x (missed above 1x) | bench run laser |
+| laser edge error | <= T/16 at every speed | up to half a slot, NCO_FREQ/2^29 T: 0.062 T at 1x, 0.148 T at 2.4x, 0.247 T at 4x, 0.494 T at 8x (missed above 1x) | doc/plan.rst, bench run laser |
 | die area | <= 11,937,025 um2 | 11,937,025 um2 (3,455 um square) | runs/release_1_3.rst |
 | starting utilization | 52% | 52% at the floorplan, 54.8% on the final database | `make utilization` |
 | static IR drop at 1.25 times peak power | 2% per rail (1.6% at the workload) | 0.49% on VDD (5.91 mV), 0.46% on VSS at the workload; 0.62% scaled | runs/release_1_3.rst |
