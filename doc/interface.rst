@@ -510,7 +510,11 @@ beyond 8x) are not supported.
   so the host can prefill the FIFO. The pipeline is cleared one cycle after
   write_enable falls, so writing always starts from spaces.
 - A channel bit that is due while the FIFO is empty is taken as a space and
-  sets the write underrun status.
+  sets the write underrun status. The bit at channel position X is due in
+  the first core cycle whose c + 27 reaches X, so the bit at c + 28 of one
+  cycle is due in the next. A word transferred at a ``clkout_host`` rising
+  edge can be used from the core cycle that begins at the second core edge
+  after it.
 - A mark shorter than 3T or longer than 14T, or a mark after a space of 1T or
   2T, sets the run-length status. Long spaces are normal when idle and are
   not flagged.
@@ -1100,4 +1104,10 @@ Where two requests can meet on one address or resource, the outcome is this.
    * - A block starts while no buffer is free
      - the whole block is dropped. Overrun is set, DROPPED_BLOCKS and the
        sequence number advance, and the next ``rc_sync`` that finds a free
-       buffer starts a fill.
+       buffer starts a fill. With no byte waiting ahead of the sync in the
+       read-channel FIFO, a drain whose last transfer comes by one ``rc_clk``
+       period after the sync's ``rc_clk`` edge frees its buffer for the
+       block, and one more than a core cycle later does not. When the last
+       transfer comes within that core cycle (7.6 to 8.6 core cycles after
+       the edge at 14 MHz), the block is either kept or dropped, and
+       DROPPED_BLOCKS shows which.
