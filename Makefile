@@ -332,6 +332,33 @@ test-sram-guard:
 	done
 	@echo "sram guard bench: both planted faults caught"
 
+# The PO corrector at every accepted lane count, one build folder each. Every count runs even
+# when an earlier one fails, and the target fails if any did.
+PO_UNIT_DIR ?= $(abspath build/unit)
+PO_UNIT_LANES := 4 6 8 12
+.PHONY: po-unit test-po-unit
+po-unit:
+	@mkdir -p $(PO_UNIT_DIR)
+	status=0; \
+	for lanes in $(PO_UNIT_LANES); do \
+	  start=$$(date +%s); \
+	  VERILATOR_JOBS=4 tests/unit/po/run.sh $(PO_UNIT_DIR)/po_$$lanes $$lanes > $(PO_UNIT_DIR)/po_$$lanes.log 2>&1 || status=1; \
+	  grep -E "^(SWEEP|FAIL|PASS)" $(PO_UNIT_DIR)/po_$$lanes.log || { tail -n 5 $(PO_UNIT_DIR)/po_$$lanes.log; status=1; }; \
+	  echo "po unit lanes $$lanes: $$(($$(date +%s) - start)) s"; \
+	done; \
+	exit $$status
+
+# The expected sweep one cycle long at 4 lanes must fail every full-pace case.
+test-po-unit:
+	@mkdir -p $(PO_UNIT_DIR)
+	! VERILATOR_JOBS=4 tests/unit/po/run.sh $(PO_UNIT_DIR)/po_offset 4 +sweep_offset=1 > $(PO_UNIT_DIR)/po_offset.log 2>&1
+	grep "^FAIL .*flagged1: po_sweep_cycles 9568, expected 9569" $(PO_UNIT_DIR)/po_offset.log
+	full=$$(grep -c "^SWEEP .* expected 9569" $(PO_UNIT_DIR)/po_offset.log); \
+	  caught=$$(grep -c "^FAIL .*: po_sweep_cycles 9568, expected 9569" $(PO_UNIT_DIR)/po_offset.log); \
+	  [ "$$full" -gt 0 ] && [ "$$caught" -eq "$$full" ] || \
+	    { echo "po unit bench: $$caught of $$full full-pace cases failed on the wrong expectation"; exit 1; }
+	@echo "po unit bench: expected sweep off by one caught"
+
 # POWER BREAKDOWN
 # Power by group, unit and bank from a database and the per-pin activity that sign-off's power
 # run wrote for that database's netlist, at typical. By default the routed database of the last

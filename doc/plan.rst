@@ -1541,8 +1541,13 @@ planted stuck bit failing. A short four-state simulation in Icarus shows that
 no control output is unknown after reset. Icarus can't compile the RTL
 (packed array parameters, unpacked array assignment), so this simulation
 runs on the synthesized netlist. Other lane counts are run in the PO unit
-testbench, which passes at 4, 6, 8 and 12 lanes, and not in the top-level
-testbench.
+testbench (``make po-unit``) at 4, 6, 8 and 12 lanes, and not in the
+top-level testbench. For every block whose errors all lie in the flagged
+rows, among them blocks with 1 to 16 flagged rows corrupted in every byte,
+it checks that ``po_sweep_cycles`` is exactly 208 x ceil(182/``PO_LANES``).
+The bench passes at 4 lanes. At 6, 8 and 12 lanes such blocks still stall
+the sweep (8,996 cycles at 8 lanes with one flagged row), so it fails there
+until the corrector is mended.
 
 Sign-off's mutant draw runs the testbench alone and catches 26 of 30
 overall and 15 of 20 in control logic. We applied each survivor by hand in a

@@ -41,6 +41,8 @@ step "probe bench, with its listed misses" make probe-bench
 step "probe bench checks on planted faults" make test-probe-bench
 step "SRAM guard unit bench" make sram-guard
 step "SRAM guard bench on planted faults" make test-sram-guard
+step "PO unit bench at 4, 6, 8 and 12 lanes" make po-unit
+step "PO unit bench on a sweep expectation one cycle long" make test-po-unit
 step "current density check on good and bad inputs" make test-current-density
 step "IR drop map on good and bad inputs" make test-ir-map
 step "port skew and utilization scripts on bad inputs" make test-port-skew

@@ -6,6 +6,7 @@ module po_corrector_tb;
   localparam int Rows = 208;
   localparam int Words = 23;
   localparam int Timeout = 200000;
+  localparam int SweepCycles = Rows * ((182 + PO_LANES - 1) / PO_LANES);
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -35,6 +36,7 @@ module po_corrector_tb;
   logic         po_read_valid;
   logic [7:0]   po_failed_columns;
   logic [7:0]   po_erasure_rows;
+  logic [15:0]  po_sweep_cycles;
   logic         po_busy;
 
   po_corrector #(
@@ -67,6 +69,7 @@ module po_corrector_tb;
     .po_read_valid    (po_read_valid),
     .po_failed_columns(po_failed_columns),
     .po_erasure_rows  (po_erasure_rows),
+    .po_sweep_cycles  (po_sweep_cycles),
     .po_busy          (po_busy)
   );
 
@@ -77,7 +80,7 @@ module po_corrector_tb;
   logic [63:0]  memory [Rows*Words];
   logic [63:0]  expected [Rows*Words];
   logic [207:0] flag_file [1];
-  logic [7:0]   status_file [2];
+  logic [7:0]   status_file [3];
   logic [4:0]   stage_macros;
   logic         stage_valid;
   int           stage_index;
@@ -191,10 +194,20 @@ module po_corrector_tb;
 
   // CASES
   int errors = 0;
+  int sweep_offset = 0;                  // planted error in the expected sweep, for the bad-input run
+
+  function automatic string case_name(input string folder);
+    for (int i = folder.len() - 1; i >= 0; i--) begin
+      if (folder[i] == "/") return folder.substr(i + 1, folder.len() - 1);
+    end
+    return folder;
+  endfunction
 
   task automatic run_case(input string folder);
     longint start;
+    longint sweep_span;
     int mismatches;
+    int expected_sweep;
     $readmemh({folder, "/input.hex"}, memory);
     $readmemh({folder, "/expected.hex"}, expected);
     $readmemh({folder, "/flags.hex"}, flag_file);
@@ -238,23 +251,50 @@ module po_corrector_tb;
       $display("FAIL %s: status lost after decode_done", folder);
       errors++;
     end
+
+    // SWEEP LENGTH
+    // Blocks whose errors all lie in the flagged rows must sweep one group row a cycle.
+    sweep_span = last_sweep - first_sweep + 1;
+    expected_sweep = SweepCycles + sweep_offset;
+    if (status_file[2] != 0) begin
+      $display("SWEEP %s lanes %0d measured %0d expected %0d", case_name(folder), PO_LANES, po_sweep_cycles,
+               expected_sweep);
+      if (int'(po_sweep_cycles) != expected_sweep) begin
+        $display("FAIL %s: po_sweep_cycles %0d, expected %0d", folder, po_sweep_cycles, expected_sweep);
+        errors++;
+      end
+    end else begin
+      $display("SWEEP %s lanes %0d measured %0d expected any", case_name(folder), PO_LANES, po_sweep_cycles);
+    end
+    if (longint'(po_sweep_cycles) != sweep_span) begin
+      $display("FAIL %s: po_sweep_cycles %0d, sweep reads span %0d cycles", folder, po_sweep_cycles, sweep_span);
+      errors++;
+    end
   endtask
 
   initial begin
     string list;
     string folder;
     int handle;
+    int cases = 0;
     if (!$value$plusargs("cases=%s", list)) list = "cases.txt";
+    void'($value$plusargs("sweep_offset=%d", sweep_offset));
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
     handle = $fopen(list, "r");
+    if (handle == 0) begin
+      $display("FAIL po_corrector lanes %0d: cannot open %s", PO_LANES, list);
+      $finish;
+    end
     while ($fscanf(handle, "%s", folder) == 1) begin
       run_case(folder);
+      cases++;
     end
     $fclose(handle);
+    if (cases == 0) errors++;
     if (errors == 0) $display("PASS po_corrector lanes %0d", PO_LANES);
-    else $display("FAIL po_corrector lanes %0d: %0d cases", PO_LANES, errors);
+    else $display("FAIL po_corrector lanes %0d: %0d failures in %0d cases", PO_LANES, errors, cases);
     $finish;
   end
 

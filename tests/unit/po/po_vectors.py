@@ -156,6 +156,23 @@ def decode_block(block, flags):
 
 
 # TEST CASES
+FLAGGED_COUNTS = [1, 2, 3, 4, 8, 12, 15, 16]
+
+
+# Every set holds row 0 or row 207, and from two rows on an adjacent pair.
+def flagged_rows(rng, count):
+    if count == 1:
+        return [207]
+    if count == 2:
+        return [0, 1]
+    if count == 3:
+        return [0, 206, 207]
+    start = rng.randrange(2, 205)
+    rows = [0, 207, start, start + 1]
+    rows += rng.sample([r for r in range(ROWS) if r not in rows], count - 4)
+    return sorted(rows)
+
+
 def make_case(name, seed):
     rng = random.Random(seed)
     clean = encode_block(rng)
@@ -199,6 +216,11 @@ def make_case(name, seed):
             errors = rng.choice([1, 3, 8, 9, 10, 12]) if c % 3 == 0 else 0
             for r in rng.sample(range(ROWS), errors):
                 block[r][c] ^= rng.randrange(1, 256)
+    elif name.startswith("flagged"):
+        for r in flagged_rows(rng, int(name[len("flagged"):])):
+            flags[r] = 1
+            for c in range(COLUMNS):
+                block[r][c] ^= rng.randrange(1, 256)
     elif name == "overflow":
         for r in rng.sample(range(ROWS), 20):
             flags[r] = 1
@@ -214,7 +236,11 @@ def make_case(name, seed):
     if correctable:
         assert decoded == clean, name
         assert failed == 0, name
-    return block, flags, decoded, failed
+
+    # Only errors outside the flagged rows may stall the sweep.
+    errors_flagged = all(flags[r] or block[r] == clean[r] for r in range(ROWS))
+    full_pace = int(errors_flagged and sum(flags) <= PARITY)
+    return block, flags, decoded, failed, full_pace
 
 
 def write_words(path, block):
@@ -231,9 +257,10 @@ def write_words(path, block):
 
 def main():
     out = sys.argv[1]
-    names = sys.argv[2:] or ["clean", "erasures16", "mixed", "mixed12", "uncorrectable", "overflow"]
+    names = sys.argv[2:] or ["clean", "erasures16", "mixed", "mixed12", "uncorrectable", "overflow"] + \
+        ["flagged%d" % count for count in FLAGGED_COUNTS]
     for index, name in enumerate(names):
-        block, flags, decoded, failed = make_case(name, 1000 + index)
+        block, flags, decoded, failed, full_pace = make_case(name, 1000 + index)
         folder = os.path.join(out, name)
         os.makedirs(folder, exist_ok=True)
         write_words(os.path.join(folder, "input.hex"), block)
@@ -242,8 +269,9 @@ def main():
         with open(os.path.join(folder, "flags.hex"), "w") as handle:
             handle.write("%052x\n" % flag_value)
         with open(os.path.join(folder, "status.hex"), "w") as handle:
-            handle.write("%02x\n%02x\n" % (failed, sum(flags)))
-        print("%-14s erasure rows %3d, failed columns %3d" % (name, sum(flags), failed))
+            handle.write("%02x\n%02x\n%02x\n" % (failed, sum(flags), full_pace))
+        print("%-14s erasure rows %3d, failed columns %3d, sweep at full pace %s"
+              % (name, sum(flags), failed, "yes" if full_pace else "no"))
 
 
 if __name__ == "__main__":
