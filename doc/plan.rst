@@ -1506,7 +1506,8 @@ the wrong phase or edge reads wrong data.
 The probe bench in ``tests/probe`` (``make probe-bench``) wraps this
 testbench unchanged and adds checks and one hold inside the chip, which the
 testbench itself must not reach. It runs the workload, resets, mbist and pll
-runs above and its own fifo_overflow run, with its checks on in all five.
+runs above and its own fifo_overflow and wobble_reset_write runs, with its
+checks on in all six.
 
 - At every ``clkout_host`` rising edge with ``so_valid`` and ``so_ready``
   high at the pins, the read path is out of reset and the sector stream has
@@ -1530,6 +1531,18 @@ runs above and its own fifo_overflow run, with its checks on in all five.
   0xFFFF, and the read-path reset and ``rst_n`` clear both. Bytes dropped by
   the read-path reset are not counted. The run's test code is in the
   testbench, which fails it when no probe bench holds the FIFO.
+- The wobble_reset_write run writes at 2.4x (NCO_FREQ 0x04BD08C6) and at 8x
+  (0x0FCB7290, with ``speed_8x``), with LOOP_GAIN at 0, the strategy table at
+  its reset values and host words at full rate. At each speed it sets
+  ``wobble_reset`` four times, after 600 to 2,500 cycles of writing and for
+  600 to 3,000 cycles, so that the reset comes in marks and in spaces. With
+  the NCO held the channel bits have no timing, so every ``ld_code`` launch
+  from the fifth core cycle after the frame's 24th ``spi_sck`` edge to the
+  fourth after the release frame's 24th edge must be erase. A mark must show
+  within 48 channel bits of the release (94 core cycles at 2.4x, 37 at 8x),
+  host words must transfer again and STATUS shows no underrun. The testbench
+  does not know this run, so the probe bench parks the testbench in its
+  errors run with ``rc_clk`` stopped and ends the simulation itself.
 
 A probe run that fails on the RTL stands in ``signoff/pending`` as
 ``probe:run/test=NAME``. The script still runs it and fails once it passes,

@@ -195,6 +195,152 @@ module bolus_probe_tb;
     end
   end
 
+  // WOBBLE RESET WHILE WRITING
+  // The top bench fails a run it does not know and is locked, so for this run its main
+  // sequence is parked in the errors run with rc_clk stopped, where it waits for a block that
+  // never comes. The probe bench drives the run and ends the simulation with the verdict lines.
+  localparam logic [15:0] WRITE_ENABLE = 16'h0010;
+  localparam logic [15:0] WOBBLE_RESET = 16'h0004;
+  localparam logic [15:0] SPEED_8X = 16'h0008;
+  localparam int WINDOWS = 4;                        // wobble resets at each speed
+  localparam logic [31:0] WRITE_NCO [2] = '{32'h04BD_08C6, 32'h0FCB_7290};
+  localparam string SPEED_NAME [2] = '{"2.4x", "8x"};
+  localparam int WRITE_CYCLES [2][WINDOWS] = '{'{600, 1300, 1950, 2500}, '{750, 1500, 1900, 1400}};
+  localparam int HOLD_CYCLES [2][WINDOWS] = '{'{600, 1800, 3000, 1100}, '{3000, 900, 2200, 600}};
+  localparam realtime NEVER = 1.0e18;
+
+  string       probe_test = "";
+  string       window_name = "";
+  bit          watch = 1'b0;
+  realtime     reset_edge = NEVER;               // 24th spi_sck edge of the reset frame
+  realtime     erase_from = NEVER;               // launches in [erase_from, erase_to] must be erase
+  realtime     erase_to = NEVER;
+  realtime     resumed = 0;                      // first launch after erase_to with a mark
+  int          erase_launches = 0;
+  int          erase_misses = 0;
+  logic [15:0] code_before = 16'h0000;           // last launch before reset_edge
+
+  // sampled just after each launch edge, one core cycle after clkout_ld rises
+  always @(posedge bench.clkout_ld) begin
+    realtime     launch;
+    logic [15:0] code;
+    @(posedge bench.clk_core);
+    launch = $realtime;
+    #1 code = bench.ld_code;
+    if (watch) begin
+      if (launch < reset_edge) begin
+        code_before = code;
+      end else if (launch >= erase_from && launch <= erase_to) begin
+        erase_launches++;
+        if (code !== 16'h0000) begin
+          erase_misses++;
+          if (erase_misses <= 3)
+            bench.fail($sformatf("%s: ld_code %04h launched in core cycle %0d, erase expected", window_name, code, bench.cycle));
+        end
+      end else if (launch > erase_to && code !== 16'h0000 && resumed == 0) begin
+        resumed = launch;
+      end
+    end
+  end
+
+  task automatic wobble_reset_window(input int speed, input int window);
+    logic [15:0] control;
+    realtime     release_edge;
+    realtime     resume_limit;
+    int          resume_cycles;
+    int          transfers;
+    string       place;
+
+    control = speed == 1 ? WRITE_ENABLE | SPEED_8X : WRITE_ENABLE;
+    window_name = $sformatf("wobble reset at %s after %0d cycles of writing", SPEED_NAME[speed], WRITE_CYCLES[speed][window]);
+    transfers = bench.wr_transfers;
+    bench.wait_cycles(WRITE_CYCLES[speed][window]);
+    if (bench.wr_transfers == transfers) bench.fail($sformatf("%s: no write word accepted", window_name));
+
+    // reset
+    // CONTROL lands at most 4 core cycles after the 24th edge and the write path follows in the
+    // next cycle, so every launch from the 5th cycle on is checked.
+    bench.align_phase((window + 2 * speed) % 4);
+    erase_launches = 0;
+    erase_misses = 0;
+    resumed = 0;
+    reset_edge = NEVER;
+    erase_from = NEVER;
+    erase_to = NEVER;
+    watch = 1'b1;
+    fork
+      begin
+        repeat (24) @(posedge bench.spi_sck);
+        reset_edge = $realtime;
+        erase_from = reset_edge + 5.0 * bench.period_ns;
+      end
+    join_none
+    bench.control_write(control | WOBBLE_RESET);
+    bench.spi_expect(bench.REG_STATUS, 16'h0080, 16'h0080, {window_name, ", wobble path in reset"});
+    bench.wait_cycles(HOLD_CYCLES[speed][window]);
+
+    // release
+    // The release can land 3 core cycles after its 24th edge, and the NCO leaves reset one
+    // cycle later, so launches up to the 4th cycle are still in reset.
+    fork
+      begin
+        repeat (24) @(posedge bench.spi_sck);
+        release_edge = $realtime;
+        erase_to = release_edge + 4.0 * bench.period_ns;
+      end
+    join_none
+    bench.control_write(control);
+
+    // writing again
+    // The first channel bit is placed 28 bits ahead of the NCO and a space is at most 14T, so a
+    // mark starts within 43 bits. The limit allows 48, with five cycles for the landing and eight
+    // for the launch register and phase.
+    resume_cycles = 5 + int'((48.0 * 134217728.0) / real'(WRITE_NCO[speed])) + 8;
+    resume_limit = release_edge + resume_cycles * bench.period_ns;
+    while ($realtime < resume_limit && resumed == 0) bench.wait_cycles(1);
+    watch = 1'b0;
+    if (erase_launches < HOLD_CYCLES[speed][window] / 4)
+      bench.fail($sformatf("%s: only %0d launches checked in the reset", window_name, erase_launches));
+    if (resumed == 0)
+      bench.fail($sformatf("%s: no mark within %0d core cycles of the release", window_name, resume_cycles));
+    place = code_before == 16'h0000 ? "space" : "mark";
+    $display("probe: %s, held %0d: ld_code %04h before it (%s), %0d of %0d launches not erase, marks again %0d cycles after the release",
+             window_name, HOLD_CYCLES[speed][window], code_before, place, erase_misses, erase_launches,
+             resumed == 0 ? -1 : bench.cycles_between(release_edge, resumed));
+  endtask
+
+  task automatic test_wobble_reset_write();
+    int transfers;
+    bench.spi_write(bench.REG_LOOP_GAIN, 16'h0000);
+    for (int speed = 0; speed < 2; speed++) begin
+      bench.control_write(speed == 1 ? SPEED_8X : 16'h0000);
+      bench.spi_write(bench.REG_NCO_FREQ_HI, WRITE_NCO[speed][31:16]);
+      bench.spi_write(bench.REG_NCO_FREQ_LO, WRITE_NCO[speed][15:0]);
+      bench.wr_run = 1'b1;
+      bench.wait_cycles(100);
+      bench.control_write(speed == 1 ? WRITE_ENABLE | SPEED_8X : WRITE_ENABLE);
+      for (int window = 0; window < WINDOWS; window++) wobble_reset_window(speed, window);
+      transfers = bench.wr_transfers;
+      bench.wait_cycles(600);
+      if (bench.wr_transfers == transfers) bench.fail($sformatf("no write word accepted at %s after the last wobble reset", SPEED_NAME[speed]));
+      bench.spi_expect(bench.REG_STATUS, 16'h0000, 16'h0480, $sformatf("writing at %s after the wobble resets", SPEED_NAME[speed]));
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", probe_test));
+    if (probe_test == "wobble_reset_write") begin
+      bench.rc_clock_run = 1'b0;
+      #1 bench.test_name = "errors";
+      wait (bench.reset_seen && bench.phase_check);
+      test_wobble_reset_write();
+      $display("test %s: %0d errors, %0d core cycles", probe_test, bench.errors, bench.cycle);
+      if (bench.errors == 0) $display("BENCH PASS");
+      else                   $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
   // SRAM BIST ENABLE GUARD
 `define SRAM_GUARD(ram) \
   sram_guard_check guard_``ram ( \

@@ -6,7 +6,7 @@ root=$(cd "$here/../.." && pwd)
 build=${1:-$root/build/probe}
 shift || true
 runs=("$@")
-[ ${#runs[@]} -gt 0 ] || runs=(workload resets mbist pll fifo_overflow)
+[ ${#runs[@]} -gt 0 ] || runs=(workload resets mbist pll fifo_overflow wobble_reset_write)
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
