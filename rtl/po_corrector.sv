@@ -53,6 +53,7 @@ module po_corrector
   localparam int Queue = 4;                          // corrections waiting for their read
   localparam int Depth = 8;                          // corrections read and not yet written
   localparam int ReadLatency = 5;                    // sweep_req to sweep_valid
+  localparam int Units = (Lanes + 7) / 8;            // key equation and Chien pairs
 
   typedef enum logic [2:0] {
     SetupIdle,
@@ -504,11 +505,17 @@ module po_corrector
   logic [127:0] gamma;
 
   // The hold bank shifts in the cycle after a take, so its enables leave flops. Lane 0 is
-  // offered again only after that shift.
+  // offered again only after that shift. With more than one pair, a column goes to the
+  // first key equation that is free (see EXTRA PAIRS).
   assign key_valid = (setup_state == Ready) && hold_waiting && !hold_moving;
-  assign hold_take = key_valid && key_ready;
 
-  po_key_equation u_po_key_equation (
+  if (Units == 1) begin : g_one_take
+    assign hold_take = key_valid && key_ready;
+  end
+
+  po_key_equation #(
+    .EARLY_EXIT(Lanes > 4)
+  ) u_po_key_equation (
     .clk             (gclk),
     .core_clk        (clk),
     .unit_enable     (unit_enable),
@@ -630,8 +637,11 @@ module po_corrector
   logic        head_ready_next;
 
   assign queue_space = !(&queue_used);
-  assign correction_pop = correction_valid && ((correction_value == 8'h00) || queue_space);
-  assign correction_take = correction_valid && (correction_value != 8'h00) && queue_space;
+
+  if (Units == 1) begin : g_one_stream
+    assign correction_pop = correction_valid && ((correction_value == 8'h00) || queue_space);
+    assign correction_take = correction_valid && (correction_value != 8'h00) && queue_space;
+  end
 
   always_comb begin
     queue_free = 2'd0;
@@ -688,36 +698,38 @@ module po_corrector
 
   assign choice_valid = ring_space && (|queue_candidate);
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int q = 0; q < Queue; q++) begin
-        queue_row[q] <= 8'd0;
-        queue_word[q] <= 5'd0;
-        queue_byte[q] <= 3'd0;
-        queue_value[q] <= 8'h00;
-        queue_macros[q] <= 5'b00000;
-        queue_same[q] <= '0;
-      end
-      queue_used <= '0;
-    end else begin
-      if (correction_take) begin
+  if (Units == 1) begin : g_one_queue
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
         for (int q = 0; q < Queue; q++) begin
-          if (2'(q) != queue_free) begin
-            queue_same[queue_free][q] <= queue_used[q] && (queue_row[q] == correction_row)
-                                         && (queue_word[q] == correction_column[7:3]);
-            queue_same[q][queue_free] <= queue_used[q] && (queue_row[q] == correction_row)
-                                         && (queue_word[q] == correction_column[7:3]);
-          end
+          queue_row[q] <= 8'd0;
+          queue_word[q] <= 5'd0;
+          queue_byte[q] <= 3'd0;
+          queue_value[q] <= 8'h00;
+          queue_macros[q] <= 5'b00000;
+          queue_same[q] <= '0;
         end
-        queue_row[queue_free] <= correction_row;
-        queue_word[queue_free] <= correction_column[7:3];
-        queue_byte[queue_free] <= correction_column[2:0];
-        queue_value[queue_free] <= correction_value;
-        queue_macros[queue_free] <= 5'b00001 << word_macro(correction_row, correction_column[7:3]);
-        queue_used[queue_free] <= 1'b1;
-      end
-      if (read_issue) begin
-        queue_used[read_slot] <= 1'b0;
+        queue_used <= '0;
+      end else begin
+        if (correction_take) begin
+          for (int q = 0; q < Queue; q++) begin
+            if (2'(q) != queue_free) begin
+              queue_same[queue_free][q] <= queue_used[q] && (queue_row[q] == correction_row)
+                                           && (queue_word[q] == correction_column[7:3]);
+              queue_same[q][queue_free] <= queue_used[q] && (queue_row[q] == correction_row)
+                                           && (queue_word[q] == correction_column[7:3]);
+            end
+          end
+          queue_row[queue_free] <= correction_row;
+          queue_word[queue_free] <= correction_column[7:3];
+          queue_byte[queue_free] <= correction_column[2:0];
+          queue_value[queue_free] <= correction_value;
+          queue_macros[queue_free] <= 5'b00001 << word_macro(correction_row, correction_column[7:3]);
+          queue_used[queue_free] <= 1'b1;
+        end
+        if (read_issue) begin
+          queue_used[read_slot] <= 1'b0;
+        end
       end
     end
   end
@@ -860,29 +872,269 @@ module po_corrector
   // COMPLETION AND STATUS
   logic [7:0] columns_finished;
 
-  assign decode_finish = (columns_finished == 8'(Columns)) && !correction_valid && (queue_used == '0) && (entry_used == '0) && !write_valid;
+  if (Units == 1) begin : g_one_finish
+    assign decode_finish = (columns_finished == 8'(Columns)) && !correction_valid && (queue_used == '0) && (entry_used == '0) && !write_valid;
+  end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      columns_finished <= 8'd0;
-      po_failed_columns <= 8'd0;
-      decode_done <= 1'b0;
-    end else begin
-      decode_done <= (setup_state == Ready) && decode_finish;
-      if (block_start) begin
+  if (Units == 1) begin : g_one_status
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
         columns_finished <= 8'd0;
-      end else if (column_finished) begin
-        columns_finished <= columns_finished + 8'd1;
-      end
-      if (block_start) begin
         po_failed_columns <= 8'd0;
-      end else if (column_failed) begin
-        po_failed_columns <= po_failed_columns + 8'd1;
+        decode_done <= 1'b0;
+      end else begin
+        decode_done <= (setup_state == Ready) && decode_finish;
+        if (block_start) begin
+          columns_finished <= 8'd0;
+        end else if (column_finished) begin
+          columns_finished <= columns_finished + 8'd1;
+        end
+        if (block_start) begin
+          po_failed_columns <= 8'd0;
+        end else if (column_failed) begin
+          po_failed_columns <= po_failed_columns + 8'd1;
+        end
       end
     end
   end
 
   assign po_erasure_rows = flag_count;
   assign po_busy = busy;
+
+  // EXTRA PAIRS
+  // Above eight lanes a column has less than 26 cycles, too few for one pair with margin, so
+  // a second key equation and Chien pair shares the hold bank. Where one pair and several
+  // differ, the one-pair logic above stays as it was in a g_one_* block, and its form for
+  // several pairs is here.
+  if (Units > 1) begin : g_units
+    localparam int UnitBits = $clog2(Units);
+
+    logic [Units-1:0]    unit_ready;
+    logic [Units-1:0]    unit_idle;
+    logic [Units-1:0]    unit_finished;
+    logic [Units-1:0]    unit_failed;
+    logic [Units-1:0]    unit_valid;
+    logic [7:0]          unit_row [Units];
+    logic [7:0]          unit_column [Units];
+    logic [7:0]          unit_value [Units];
+    logic [Units-1:0]    unit_pop;
+    logic [UnitBits-1:0] pick;                 // unit whose correction goes next
+    logic                merged_valid;
+    logic [7:0]          merged_row;
+    logic [7:0]          merged_column;
+    logic [7:0]          merged_value;
+    logic                merged_pop;
+    logic [1:0]          finished_owed [Units]; // finishes not yet counted
+    logic [1:0]          failed_owed [Units];
+    logic [Units-1:0]    owed;
+    logic [UnitBits-1:0] pass;                 // unit whose finish is counted next
+    logic                merged_finished;
+    logic                merged_failed;
+
+    assign unit_ready[0] = key_ready;
+    assign unit_idle[0] = chien_idle;
+    assign unit_finished[0] = column_finished;
+    assign unit_failed[0] = column_failed;
+    assign unit_valid[0] = correction_valid;
+    assign unit_row[0] = correction_row;
+    assign unit_column[0] = correction_column;
+    assign unit_value[0] = correction_value;
+    assign correction_pop = unit_pop[0];
+
+    // COLUMN DISPATCH
+    // A pair takes the column only while every pair before it is busy.
+    assign hold_take = key_valid && (|unit_ready);
+
+    // PAIRS
+    // Each pair builds its own erasure locator and block slots from the same block terms, in
+    // the same cycles, so every Chien unit leaves its constants together.
+    for (genvar u = 1; u < Units; u++) begin : g_unit
+      logic         offer;
+      logic         result_valid;
+      logic [7:0]   result_index;
+      logic [1:0]   result_mode;
+      logic [127:0] result_omega;
+      logic [135:0] result_psi;
+      logic [4:0]   result_degree;
+      logic         result_ready;
+
+      assign offer = key_valid && !(|unit_ready[u-1:0]);
+
+      po_key_equation #(
+        .EARLY_EXIT(1'b1)
+      ) u_po_key_equation (
+        .clk             (gclk),
+        .core_clk        (clk),
+        .unit_enable     (unit_enable),
+        .test_enable     (test_enable),
+        .rst_n           (rst_n),
+        .gamma_clear     (gamma_clear),
+        .gamma_step      (scan_take),
+        .gamma_locator   (flag_locator),
+        .erasure_count   (erasure_count),
+        .gamma           (),
+        .column_valid    (offer),
+        .column_index    (hold_base),
+        .column_syndromes(hold_syndromes),
+        .column_zero     (hold_zero),
+        .column_ready    (unit_ready[u]),
+        .result_valid    (result_valid),
+        .result_index    (result_index),
+        .result_mode     (result_mode),
+        .result_omega    (result_omega),
+        .result_psi      (result_psi),
+        .result_degree   (result_degree),
+        .result_ready    (result_ready)
+      );
+
+      po_chien_forney #(
+        .LANES(Lanes)
+      ) u_po_chien_forney (
+        .clk              (gclk),
+        .core_clk         (clk),
+        .unit_enable      (unit_enable),
+        .test_enable      (test_enable),
+        .rst_n            (rst_n),
+        .slot_load        (scan_take),
+        .slot_point       (flag_point),
+        .slot_row         (flag_row),
+        .constants_start  (constants_start),
+        .gamma            (gamma),
+        .erasure_count    (erasure_count),
+        .idle             (unit_idle[u]),
+        .column_valid     (result_valid),
+        .column_index     (result_index),
+        .column_mode      (result_mode),
+        .column_omega     (result_omega),
+        .column_psi       (result_psi),
+        .column_degree    (result_degree),
+        .column_ready     (result_ready),
+        .column_finished  (unit_finished[u]),
+        .column_failed    (unit_failed[u]),
+        .correction_valid (unit_valid[u]),
+        .correction_row   (unit_row[u]),
+        .correction_column(unit_column[u]),
+        .correction_value (unit_value[u]),
+        .correction_pop   (unit_pop[u])
+      );
+    end
+
+    units_idle_together: assert property (@(posedge gclk) disable iff (!rst_n)
+      setup_state != ConstantsWait || unit_idle == '0 || (&unit_idle));
+
+    // CORRECTION MERGE
+    // Corrections of different columns never share a byte, so the queue can take them in any
+    // order. The lowest pair with a correction goes first.
+    always_comb begin
+      pick = '0;
+      for (int u = Units - 1; u >= 0; u--) begin
+        if (unit_valid[u]) pick = UnitBits'(u);
+      end
+    end
+
+    assign merged_valid = |unit_valid;
+    assign merged_row = unit_row[pick];
+    assign merged_column = unit_column[pick];
+    assign merged_value = unit_value[pick];
+    assign merged_pop = merged_valid && ((merged_value == 8'h00) || queue_space);
+    assign correction_take = merged_valid && (merged_value != 8'h00) && queue_space;
+
+    for (genvar u = 0; u < Units; u++) begin : g_pop
+      assign unit_pop[u] = merged_pop && (pick == UnitBits'(u));
+    end
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int q = 0; q < Queue; q++) begin
+          queue_row[q] <= 8'd0;
+          queue_word[q] <= 5'd0;
+          queue_byte[q] <= 3'd0;
+          queue_value[q] <= 8'h00;
+          queue_macros[q] <= 5'b00000;
+          queue_same[q] <= '0;
+        end
+        queue_used <= '0;
+      end else begin
+        if (correction_take) begin
+          for (int q = 0; q < Queue; q++) begin
+            if (2'(q) != queue_free) begin
+              queue_same[queue_free][q] <= queue_used[q] && (queue_row[q] == merged_row)
+                                           && (queue_word[q] == merged_column[7:3]);
+              queue_same[q][queue_free] <= queue_used[q] && (queue_row[q] == merged_row)
+                                           && (queue_word[q] == merged_column[7:3]);
+            end
+          end
+          queue_row[queue_free] <= merged_row;
+          queue_word[queue_free] <= merged_column[7:3];
+          queue_byte[queue_free] <= merged_column[2:0];
+          queue_value[queue_free] <= merged_value;
+          queue_macros[queue_free] <= 5'b00001 << word_macro(merged_row, merged_column[7:3]);
+          queue_used[queue_free] <= 1'b1;
+        end
+        if (read_issue) begin
+          queue_used[read_slot] <= 1'b0;
+        end
+      end
+    end
+
+    // COLUMN STATUS MERGE
+    // Two pairs can finish a column in the same cycle, so each pair's finishes and failures
+    // are held here and counted one a cycle. A failure is counted with a finish of its pair.
+    always_comb begin
+      pass = '0;
+      for (int u = Units - 1; u >= 0; u--) begin
+        owed[u] = (finished_owed[u] != 2'd0);
+        if (owed[u]) pass = UnitBits'(u);
+      end
+    end
+
+    assign merged_finished = |owed;
+    assign merged_failed = merged_finished && (failed_owed[pass] != 2'd0);
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int u = 0; u < Units; u++) begin
+          finished_owed[u] <= 2'd0;
+          failed_owed[u] <= 2'd0;
+        end
+      end else begin
+        for (int u = 0; u < Units; u++) begin
+          finished_owed[u] <= finished_owed[u] + 2'(unit_finished[u])
+                              - 2'(merged_finished && (pass == UnitBits'(u)));
+          failed_owed[u] <= failed_owed[u] + 2'(unit_failed[u])
+                            - 2'(merged_failed && (pass == UnitBits'(u)));
+        end
+      end
+    end
+
+    for (genvar u = 0; u < Units; u++) begin : g_owed
+      owed_room: assert property (@(posedge gclk) disable iff (!rst_n)
+        !(unit_finished[u] && (finished_owed[u] == 2'd3)));
+      failed_with_finish: assert property (@(posedge gclk) disable iff (!rst_n)
+        failed_owed[u] <= finished_owed[u]);
+    end
+
+    assign decode_finish = (columns_finished == 8'(Columns)) && !merged_valid && (queue_used == '0) && (entry_used == '0) && !write_valid;
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        columns_finished <= 8'd0;
+        po_failed_columns <= 8'd0;
+        decode_done <= 1'b0;
+      end else begin
+        decode_done <= (setup_state == Ready) && decode_finish;
+        if (block_start) begin
+          columns_finished <= 8'd0;
+        end else if (merged_finished) begin
+          columns_finished <= columns_finished + 8'd1;
+        end
+        if (block_start) begin
+          po_failed_columns <= 8'd0;
+        end else if (merged_failed) begin
+          po_failed_columns <= po_failed_columns + 8'd1;
+        end
+      end
+    end
+  end
 
 endmodule

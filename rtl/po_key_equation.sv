@@ -1,7 +1,9 @@
 // Erasure-aided Berlekamp-Massey key equation for one PO column at a time.
 module po_key_equation
   import bolus_gf_pkg::*;
-(
+#(
+  parameter bit EARLY_EXIT = 1'b0       // end BM after one step when T_f..T_15 are zero
+) (
   input  logic         clk,
   input  logic         core_clk,          // free clock beside the unit gate
   input  logic         unit_enable,
@@ -124,7 +126,26 @@ module po_key_equation
   end
 
   assign next_window = index[4] ? 8'h00 : forney[index[3:0]];
-  assign last_iteration = (step == last_step);
+
+  // EARLY EXIT
+  // When every error lies in an erasure row, T_f..T_15 are zero, every discrepancy is zero and
+  // Lambda stays 1 with length 0. The first Update then ends the pass, which leaves Omega,
+  // Psi, mode and degree as the full pass would. The four-lane decoder keeps the full pass,
+  // which fits its 52 cycles a column.
+  if (EARLY_EXIT) begin : g_early_exit
+    logic forney_settled;           // T_f..T_15 all zero
+
+    always_comb begin
+      forney_settled = 1'b1;
+      for (int m = 0; m < 16; m++) begin
+        if ((5'(m) >= erasure_count) && (forney[m] != 8'h00)) forney_settled = 1'b0;
+      end
+    end
+
+    assign last_iteration = (step == last_step) || forney_settled;
+  end else begin : g_full_pass
+    assign last_iteration = (step == last_step);
+  end
 
   always_comb begin
     locator_degree = 4'd0;
