@@ -1545,9 +1545,8 @@ testbench (``make po-unit``) at 4, 6, 8 and 12 lanes, and not in the
 top-level testbench. For every block whose errors all lie in the flagged
 rows, among them blocks with 1 to 16 flagged rows corrupted in every byte,
 it checks that ``po_sweep_cycles`` is exactly 208 x ceil(182/``PO_LANES``).
-The bench passes at 4 lanes. At 6, 8 and 12 lanes such blocks still stall
-the sweep (8,996 cycles at 8 lanes with one flagged row), so it fails there
-until the corrector is mended.
+The bench passes at all four lane counts. Run by hand with
+``tests/unit/po/run.sh``, it also passes at 9, 10 and 11 lanes.
 
 Sign-off's mutant draw runs the testbench alone and catches 26 of 30
 overall and 15 of 20 in control logic. We applied each survivor by hand in a

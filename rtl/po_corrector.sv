@@ -741,62 +741,66 @@ module po_corrector
   assign po_read_word = read_word;
   assign read_issue = read_valid && po_read_grant;
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_valid <= 1'b0;
-      read_slot <= 2'd0;
-      read_row <= 8'd0;
-      read_word <= 5'd0;
-      read_byte <= 3'd0;
-      read_value <= 8'h00;
-    end else if (choice_valid) begin
-      read_valid <= 1'b1;
-      read_slot <= choice;
-      read_row <= queue_row[choice];
-      read_word <= queue_word[choice];
-      read_byte <= queue_byte[choice];
-      read_value <= queue_value[choice];
-    end else if (read_issue) begin
-      read_valid <= 1'b0;
+  if (Units == 1) begin : g_one_read
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_valid <= 1'b0;
+        read_slot <= 2'd0;
+        read_row <= 8'd0;
+        read_word <= 5'd0;
+        read_byte <= 3'd0;
+        read_value <= 8'h00;
+      end else if (choice_valid) begin
+        read_valid <= 1'b1;
+        read_slot <= choice;
+        read_row <= queue_row[choice];
+        read_word <= queue_word[choice];
+        read_byte <= queue_byte[choice];
+        read_value <= queue_value[choice];
+      end else if (read_issue) begin
+        read_valid <= 1'b0;
+      end
     end
   end
 
   // RING
   // An entry is loaded from the read request while it is free and taken into use on the grant.
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int e = 0; e < Depth; e++) begin
-        entry_row[e] <= 8'd0;
-        entry_word[e] <= 5'd0;
-        entry_byte[e] <= 3'd0;
-        entry_value[e] <= 8'h00;
-        entry_data[e] <= 8'h00;
-      end
-      entry_used <= '0;
-      entry_filled <= '0;
-      issue_pointer <= 3'd0;
-      data_pointer <= 3'd0;
-      write_pointer <= 3'd0;
-    end else begin
-      if (read_valid) begin
-        entry_row[issue_pointer] <= read_row;
-        entry_word[issue_pointer] <= read_word;
-        entry_byte[issue_pointer] <= read_byte;
-        entry_value[issue_pointer] <= read_value;
-      end
-      if (read_issue) begin
-        entry_used[issue_pointer] <= 1'b1;
-        issue_pointer <= issue_pointer + 3'd1;
-      end
-      if (po_read_valid) begin
-        entry_data[data_pointer] <= po_read_data[8*data_byte +: 8];
-        entry_filled[data_pointer] <= 1'b1;
-        data_pointer <= data_pointer_next;
-      end
-      if (write_load) begin
-        entry_used[write_pointer] <= 1'b0;
-        entry_filled[write_pointer] <= 1'b0;
-        write_pointer <= write_pointer + 3'd1;
+  if (Units == 1) begin : g_one_ring
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int e = 0; e < Depth; e++) begin
+          entry_row[e] <= 8'd0;
+          entry_word[e] <= 5'd0;
+          entry_byte[e] <= 3'd0;
+          entry_value[e] <= 8'h00;
+          entry_data[e] <= 8'h00;
+        end
+        entry_used <= '0;
+        entry_filled <= '0;
+        issue_pointer <= 3'd0;
+        data_pointer <= 3'd0;
+        write_pointer <= 3'd0;
+      end else begin
+        if (read_valid) begin
+          entry_row[issue_pointer] <= read_row;
+          entry_word[issue_pointer] <= read_word;
+          entry_byte[issue_pointer] <= read_byte;
+          entry_value[issue_pointer] <= read_value;
+        end
+        if (read_issue) begin
+          entry_used[issue_pointer] <= 1'b1;
+          issue_pointer <= issue_pointer + 3'd1;
+        end
+        if (po_read_valid) begin
+          entry_data[data_pointer] <= po_read_data[8*data_byte +: 8];
+          entry_filled[data_pointer] <= 1'b1;
+          data_pointer <= data_pointer_next;
+        end
+        if (write_load) begin
+          entry_used[write_pointer] <= 1'b0;
+          entry_filled[write_pointer] <= 1'b0;
+          write_pointer <= write_pointer + 3'd1;
+        end
       end
     end
   end
@@ -805,17 +809,19 @@ module po_corrector
   // takes the read request's byte when that entry is loaded in the same cycle.
   assign data_pointer_next = data_pointer + 3'(po_read_valid);
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      data_byte <= 3'd0;
-    end else if (read_valid && (issue_pointer == data_pointer_next)) begin
-      data_byte <= read_byte;
-    end else begin
-      data_byte <= entry_byte[data_pointer_next];
+  if (Units == 1) begin : g_one_byte
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_byte <= 3'd0;
+      end else if (read_valid && (issue_pointer == data_pointer_next)) begin
+        data_byte <= read_byte;
+      end else begin
+        data_byte <= entry_byte[data_pointer_next];
+      end
     end
-  end
 
-  assert property (@(posedge gclk) disable iff (!rst_n) data_byte == entry_byte[data_pointer]);
+    assert property (@(posedge gclk) disable iff (!rst_n) data_byte == entry_byte[data_pointer]);
+  end
 
   // WRITE REQUEST
   // The oldest filled entry moves to a register of its own, so the write leaves flops too.
@@ -843,24 +849,26 @@ module po_corrector
   assign po_write_req = write_valid;
   assign po_write_row = write_row;
   assign po_write_word = write_word;
-  assign po_write_data = {8{write_data}};
-  assign po_write_mask = 8'h01 << write_byte;
+  if (Units == 1) begin : g_one_write
+    assign po_write_data = {8{write_data}};
+    assign po_write_mask = 8'h01 << write_byte;
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-      write_row <= 8'd0;
-      write_word <= 5'd0;
-      write_byte <= 3'd0;
-      write_data <= 8'h00;
-    end else if (write_load) begin
-      write_valid <= 1'b1;
-      write_row <= entry_row[write_pointer];
-      write_word <= entry_word[write_pointer];
-      write_byte <= entry_byte[write_pointer];
-      write_data <= entry_data[write_pointer] ^ entry_value[write_pointer];
-    end else if (write_issue) begin
-      write_valid <= 1'b0;
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_valid <= 1'b0;
+        write_row <= 8'd0;
+        write_word <= 5'd0;
+        write_byte <= 3'd0;
+        write_data <= 8'h00;
+      end else if (write_load) begin
+        write_valid <= 1'b1;
+        write_row <= entry_row[write_pointer];
+        write_word <= entry_word[write_pointer];
+        write_byte <= entry_byte[write_pointer];
+        write_data <= entry_data[write_pointer] ^ entry_value[write_pointer];
+      end else if (write_issue) begin
+        write_valid <= 1'b0;
+      end
     end
   end
 
@@ -903,9 +911,10 @@ module po_corrector
 
   // EXTRA PAIRS
   // Above eight lanes a column has less than 26 cycles, too few for one pair with margin, so
-  // a second key equation and Chien pair shares the hold bank. Where one pair and several
-  // differ, the one-pair logic above stays as it was in a g_one_* block, and its form for
-  // several pairs is here.
+  // a second key equation and Chien pair shares the hold bank. The corrections then go back
+  // a word at a time, with the queue, read request, ring and write carrying eight bytes and
+  // a byte mask. Where one pair and several differ, the one-pair logic above stays as it
+  // was in a g_one_* block, and its form for several pairs is here.
   if (Units > 1) begin : g_units
     localparam int UnitBits = $clog2(Units);
 
@@ -922,7 +931,6 @@ module po_corrector
     logic                merged_valid;
     logic [7:0]          merged_row;
     logic [7:0]          merged_column;
-    logic [7:0]          merged_value;
     logic                merged_pop;
     logic [1:0]          finished_owed [Units]; // finishes not yet counted
     logic [1:0]          failed_owed [Units];
@@ -1023,33 +1031,79 @@ module po_corrector
       setup_state != ConstantsWait || unit_idle == '0 || (&unit_idle));
 
     // CORRECTION MERGE
-    // Corrections of different columns never share a byte, so the queue can take them in any
-    // order. The lowest pair with a correction goes first.
+    // A pair sends the corrections of an erasure column from the highest row down. The pair
+    // with the higher row goes first, which brings the pairs into step within a few rows, and
+    // a pair with a correction to the same row and word goes along in the same queue entry
+    // under a byte mask. One write then carries the corrections of neighbouring columns, as
+    // one byte a write is too slow for twelve lanes and sixteen flagged rows. Corrections of
+    // different columns never share a byte, so the queue can take them in any order.
+    logic [Units-1:0]    joined;               // pairs whose correction goes with the pick
+    logic [7:0]          merged_mask;
+    logic [63:0]         merged_bytes;
+
     always_comb begin
       pick = '0;
-      for (int u = Units - 1; u >= 0; u--) begin
-        if (unit_valid[u]) pick = UnitBits'(u);
+      for (int u = 1; u < Units; u++) begin
+        if (unit_valid[u] && (!unit_valid[pick] || (unit_row[u] > unit_row[pick]))) pick = UnitBits'(u);
       end
     end
 
     assign merged_valid = |unit_valid;
     assign merged_row = unit_row[pick];
     assign merged_column = unit_column[pick];
-    assign merged_value = unit_value[pick];
-    assign merged_pop = merged_valid && ((merged_value == 8'h00) || queue_space);
-    assign correction_take = merged_valid && (merged_value != 8'h00) && queue_space;
+
+    always_comb begin
+      merged_mask = 8'h00;
+      merged_bytes = 64'd0;
+      for (int u = 0; u < Units; u++) begin
+        joined[u] = unit_valid[u] && (unit_row[u] == merged_row) && (unit_column[u][7:3] == merged_column[7:3]);
+        if (joined[u] && (unit_value[u] != 8'h00)) begin
+          merged_mask[unit_column[u][2:0]] = 1'b1;
+          merged_bytes[8*unit_column[u][2:0] +: 8] = unit_value[u];
+        end
+      end
+    end
+
+    // QUEUE JOIN
+    // A correction to a word that already waits in the queue is added to that entry, unless
+    // the entry sits in the read request. An entry chosen for the read in this cycle takes
+    // the correction into the read request as well.
+    logic [Queue-1:0] queue_join;
+    logic             join_valid;
+
+    // Two entries can hold the same word once a read request has been replaced, so only the
+    // first match takes the correction, to avoid applying it twice.
+    always_comb begin
+      queue_join = '0;
+      for (int q = Queue - 1; q >= 0; q--) begin
+        if (queue_used[q] && !(read_valid && (read_slot == 2'(q)))
+            && (queue_row[q] == merged_row) && (queue_word[q] == merged_column[7:3])) begin
+          queue_join = Queue'(1) << q;
+        end
+      end
+    end
+
+    assign join_valid = merged_valid && (merged_mask != 8'h00) && (|queue_join);
+
+    // Zero corrections are popped without an entry.
+    assign merged_pop = merged_valid && ((merged_mask == 8'h00) || queue_space || (|queue_join));
+    assign correction_take = merged_valid && (merged_mask != 8'h00) && queue_space && !(|queue_join);
 
     for (genvar u = 0; u < Units; u++) begin : g_pop
-      assign unit_pop[u] = merged_pop && (pick == UnitBits'(u));
+      assign unit_pop[u] = merged_pop && joined[u];
     end
+
+    // WIDE QUEUE
+    logic [7:0]  queue_mask [Queue];
+    logic [63:0] queue_bytes [Queue];
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         for (int q = 0; q < Queue; q++) begin
           queue_row[q] <= 8'd0;
           queue_word[q] <= 5'd0;
-          queue_byte[q] <= 3'd0;
-          queue_value[q] <= 8'h00;
+          queue_mask[q] <= 8'h00;
+          queue_bytes[q] <= 64'd0;
           queue_macros[q] <= 5'b00000;
           queue_same[q] <= '0;
         end
@@ -1066,14 +1120,114 @@ module po_corrector
           end
           queue_row[queue_free] <= merged_row;
           queue_word[queue_free] <= merged_column[7:3];
-          queue_byte[queue_free] <= merged_column[2:0];
-          queue_value[queue_free] <= merged_value;
+          queue_mask[queue_free] <= merged_mask;
+          queue_bytes[queue_free] <= merged_bytes;
           queue_macros[queue_free] <= 5'b00001 << word_macro(merged_row, merged_column[7:3]);
           queue_used[queue_free] <= 1'b1;
+        end
+        if (join_valid) begin
+          for (int q = 0; q < Queue; q++) begin
+            if (queue_join[q]) begin
+              queue_mask[q] <= queue_mask[q] | merged_mask;
+              queue_bytes[q] <= queue_bytes[q] | merged_bytes;
+            end
+          end
         end
         if (read_issue) begin
           queue_used[read_slot] <= 1'b0;
         end
+      end
+    end
+
+    // WIDE READ REQUEST
+    logic [7:0]  read_mask;
+    logic [63:0] read_bytes;
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_valid <= 1'b0;
+        read_slot <= 2'd0;
+        read_row <= 8'd0;
+        read_word <= 5'd0;
+        read_mask <= 8'h00;
+        read_bytes <= 64'd0;
+      end else if (choice_valid) begin
+        read_valid <= 1'b1;
+        read_slot <= choice;
+        read_row <= queue_row[choice];
+        read_word <= queue_word[choice];
+        read_mask <= queue_mask[choice] | (join_valid && queue_join[choice] ? merged_mask : 8'h00);
+        read_bytes <= queue_bytes[choice] | (join_valid && queue_join[choice] ? merged_bytes : 64'd0);
+      end else if (read_issue) begin
+        read_valid <= 1'b0;
+      end
+    end
+
+    // WIDE RING
+    // The word read back is added into the entry's correction bytes as it arrives, so the
+    // entry holds the word to write from then on.
+    logic [7:0]  entry_mask [Depth];
+    logic [63:0] entry_bytes [Depth];
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int e = 0; e < Depth; e++) begin
+          entry_row[e] <= 8'd0;
+          entry_word[e] <= 5'd0;
+          entry_mask[e] <= 8'h00;
+          entry_bytes[e] <= 64'd0;
+        end
+        entry_used <= '0;
+        entry_filled <= '0;
+        issue_pointer <= 3'd0;
+        data_pointer <= 3'd0;
+        write_pointer <= 3'd0;
+      end else begin
+        if (read_valid) begin
+          entry_row[issue_pointer] <= read_row;
+          entry_word[issue_pointer] <= read_word;
+          entry_mask[issue_pointer] <= read_mask;
+          entry_bytes[issue_pointer] <= read_bytes;
+        end
+        if (read_issue) begin
+          entry_used[issue_pointer] <= 1'b1;
+          issue_pointer <= issue_pointer + 3'd1;
+        end
+        if (po_read_valid) begin
+          entry_bytes[data_pointer] <= entry_bytes[data_pointer] ^ po_read_data;
+          entry_filled[data_pointer] <= 1'b1;
+          data_pointer <= data_pointer_next;
+        end
+        if (write_load) begin
+          entry_used[write_pointer] <= 1'b0;
+          entry_filled[write_pointer] <= 1'b0;
+          write_pointer <= write_pointer + 3'd1;
+        end
+      end
+    end
+
+    // WIDE WRITE REQUEST
+    logic [7:0]  write_mask;
+    logic [63:0] write_bytes;
+
+    assign po_write_data = write_bytes;
+    assign po_write_mask = write_mask;
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_valid <= 1'b0;
+        write_row <= 8'd0;
+        write_word <= 5'd0;
+        write_mask <= 8'h00;
+        write_bytes <= 64'd0;
+      end else if (write_load) begin
+        write_valid <= 1'b1;
+        write_row <= entry_row[write_pointer];
+        write_word <= entry_word[write_pointer];
+        write_mask <= entry_mask[write_pointer];
+        write_bytes <= entry_bytes[write_pointer];
+      end else if (write_issue) begin
+        write_valid <= 1'b0;
       end
     end
 
