@@ -76,9 +76,14 @@ first review and R2-1 to R2-5 from the second.
        (208 x ceil(182/4)) and fails above that. The earlier 5,320 at 8
        lanes came from corrections issued strictly in order, each losing its
        macro to the sweep. The corrector now picks a queued correction whose macro the
-       sweep does not read next. Lane counts of 6 and 12 are run in the PO
-       unit testbench (4, 6, 8 and 12 lanes pass), not in the top-level
-       testbench.
+       sweep does not read next. Other lane counts are run in the PO unit
+       testbench (``make po-unit``), not in the top-level testbench. At 4, 6,
+       8 and 12 lanes it measures 9,568, 6,448, 4,784 and 3,328 sweep cycles
+       for every block whose errors lie in the flagged rows (clean, 16
+       erasures, and 1, 2, 3, 4, 8, 12, 15 and 16 rows corrupted in every
+       byte), each exactly 208 x ceil(182/``PO_LANES``), and the corrected
+       data match. Run by hand at 9, 10 and 11 lanes it measures 4,368, 3,952
+       and 3,536.
    * - DR-7
      - At 8x one ``clkout_ld`` period holds 7.9 channel bits and up to 14
        edges, which a ten-bit code can't carry.

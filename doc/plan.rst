@@ -701,9 +701,32 @@ Throughput and latency
 
 A sweep at other lane counts takes 208 x ceil(182/``PO_LANES``) cycles: 6,448
 at 6 lanes, 4,784 at 8 and 3,328 at 12. The key equation and correction of
-column group k must finish within the 208 cycles of group k+1's sweep in the
-worst-case correctable block (every column with 16 erasures), which at 4
-lanes is 52 cycles a column. The decode then ends less than one group's
+column group k must finish within the 208 cycles of group k+1's sweep for
+every block whose errors lie in its 1 to 16 flagged rows, which at 4 lanes
+is 52 cycles a column. One key equation with the full Berlekamp-Massey pass
+(52 - 2k cycles a column with k flagged rows) and one Chien and Forney unit
+meet that at 4 lanes.
+
+Above 4 lanes a column gets 208/``PO_LANES`` cycles (26 at 8 lanes, 17.3 at
+12), and the design changes in three steps, each only where it is needed:
+
+- Above 4 lanes the key equation ends the pass after its first step when
+  the Forney syndromes T_f to T_15 are all zero. Every discrepancy is then
+  zero, and Lambda = 1 with length 0 is exactly the full pass's result, so
+  such a column takes about 22 cycles.
+- Above 8 lanes a second key equation and Chien/Forney pair takes a column
+  from the hold bank whenever the first pair is busy. Both feed the one
+  correction queue and the status counts.
+- Above 8 lanes corrections are also written back a word at a time. Each
+  pair sends an erasure column's corrections from row 207 down and the merge
+  takes the higher row first, so the pairs fall into step, and corrections
+  to the same word share one entry under a byte mask. At 12 lanes with 16
+  flagged rows a block then needs 1,440 read-modify-writes instead of 2,880.
+
+At 4 lanes the RTL elaborates as before, and synthesis gives the same
+netlist as before these steps, byte for byte. Synthesized alone at 12 lanes,
+``po_corrector`` grows from about 39,000 cells to 65,500 (the second pair
+and the 72-bit write-back entries). The decode then ends less than one group's
 sweep after the last sweep read (78 cycles in the workload run). The erasure
 locator is common to all columns and is built once per block, in about 246
 cycles while the sweep starts. Blocks with errors outside the flagged rows
@@ -876,9 +899,10 @@ requirements conflict. The slot code's slots grow to about one T at 8x, and
 an edge list falls short by the count above, so no code within them carries
 the strategy's edges at every speed. We keep the slot code and state its
 edge error at each speed instead. A slot carries the level of the eighth of T
-that its NCO phase falls in (interface document, Laser codes), so an edge lies up to half a
-slot from its NCO-timed time, which is NCO_FREQ/2^29 T: 0.062 T at 1x, 0.148 T at 2.4x,
-0.247 T at 4x (0x01F96E52) and 0.494 T at 8x (0x0FCB7290). A bench run measures every laser edge
+that its NCO phase falls in (interface document, Laser codes), so an edge
+lies up to half a slot from its NCO-timed time, which is NCO_FREQ/2^29 T:
+0.062 T at 1x, 0.148 T at 2.4x, 0.247 T at 4x (0x01F96E52) and 0.494 T at 8x
+(0x0FCB7290). A bench run measures every laser edge
 against its ideal NCO-timed time at 1x, 2.4x, 4x and 8x and prints the worst
 error in T as ``FIGURE laser_edge_error_T_<speed>``, and an error above T/16
 at any speed is a listed miss. No figure from that run is given here.
