@@ -414,7 +414,9 @@ cases worked through it, which gave rows PR-5 to PR-12.
      - serious
      - A lockstep check runs release 1.3's RTL and the new RTL side by side
        over all twelve bench runs and compares every chip port and every
-       gated bank in every cycle. The probe bench, the four-state simulation
+       gated bank in every cycle. The base side takes the write path's mend
+       for a wobble-path reset, which changes ``wr_ready`` in the resets run
+       (first at cycle 22,707 without it). The probe bench, the four-state simulation
        and the scan shift simulation stay in the landing and release runs.
      - ``make lockstep`` (no difference in any run) and ``make
        test-lockstep`` (an erasure flag set one cycle late is found, which

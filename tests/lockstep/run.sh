@@ -24,6 +24,13 @@ for side in "$build/base" "$work"; do
 done
 git archive "$base" rtl tb design.json | tar -x -C "$build/base" \
   || { echo "cannot take rtl, tb and design.json of $base"; echo "LOCKSTEP FAIL"; exit 1; }
+
+# The base takes the write path's mend for a wobble-path reset, which changes wr_ready in the
+# resets run, so that only the bank gates remain between the two sides.
+for base_patch in ${LOCKSTEP_BASE_PATCHES-$here/base_write_enable.patch}; do
+  patch -d "$build/base" -p1 < "$base_patch" > "$build/base/patch.log" 2>&1 \
+    || { cat "$build/base/patch.log"; echo "base patch $base_patch does not apply"; echo "LOCKSTEP FAIL"; exit 1; }
+done
 cp -r rtl tb design.json "$work/"
 if [ -n "$patch_file" ]; then
   patch -d "$work" -p1 < "$patch_file" > "$work/patch.log" 2>&1 \
