@@ -35,8 +35,11 @@ synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.v: $(call stamp,$(RTL) flow/synth.tcl flow/synth_map.tcl flow/abc.script flow/settings/design.tcl flow/settings/synth.tcl) $(SRAM_LIBS)
 	@mkdir -p $(@D)
+	@if [ -f $@ ]; then mv $@ $@.previous; fi
 	yosys -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
 	@grep "LOGIC CELLS" $(BUILD)/synth.log
+	@if [ -f $@.previous ] && cmp -s $@ $@.previous; then \
+	  mv $@.previous $@; echo "synth.v unchanged, later stages kept"; else rm -f $@.previous; fi
 
 # FLOORPLAN
 floorplan: $(BUILD)/2_floorplan.odb
@@ -182,7 +185,19 @@ test-eco: $(BUILD)/5_2_route.odb
 	! BUILD_DIR=$(BUILD)/eco_test ROUTE_ITERATIONS=1 $(OPENROAD) -log $(BUILD)/eco_test/eco.log flow/eco.tcl > /dev/null
 	grep "^FAIL the ECO route ends with" $(BUILD)/eco_test/eco.log
 
-$(BUILD)/final.odb: $(BUILD)/5_7_eco.odb $(call stamp,flow/finish.tcl)
+# SRAM CLOCKS
+# An SRAM read path that the ECO passes leave short of 0.08 ns gets its head moved up the tree.
+$(BUILD)/5_8_sram_clock.odb: $(BUILD)/5_7_eco.odb $(call stamp,flow/sram_clock.tcl)
+	$(OPENROAD_ROUTE) -log $(BUILD)/5_8_sram_clock.log flow/sram_clock.tcl > /dev/null || \
+	  { grep "FAIL" $(BUILD)/5_8_sram_clock.log; exit 1; }
+	EXTRACT_FROM=5_8_sram_clock $(OPENROAD) -log $(BUILD)/5_8_extract.log flow/extract.tcl > /dev/null
+	for mode in func mbist shift capture; do \
+	  TIMING_MODE=$$mode TIMING_FROM=5_8_sram_clock TIMING_SPEF=5_8_sram_clock $(OPENROAD) \
+	    -log $(BUILD)/5_8_timing_$$mode.log flow/mode_timing.tcl > /dev/null || exit 1; \
+	done
+	@grep -hE "^(EXTRACTED|SRAM CLOCK|REPAIRED) " $(BUILD)/5_8_sram_clock.log $(BUILD)/5_8_timing_*.log
+
+$(BUILD)/final.odb: $(BUILD)/5_8_sram_clock.odb $(call stamp,flow/finish.tcl)
 	$(OPENROAD) -log $(BUILD)/6_finish.log flow/finish.tcl > /dev/null
 
 # GDS

@@ -369,6 +369,16 @@ heads level with the others. That balance holds in ``shift`` only, since the
 multiplexers pass ``clk_core`` only there, and it is not measured by the
 stage.
 
+An SRAM's clock-to-output takes 7.7 ns of the period at slow, so its read
+path depends on the skew between the macro's head and the head of its read
+registers, which the balancing pads and the macro's head is not. After the
+ECO passes, a stage of its own (``flow/sram_clock.tcl``) reads each SRAM's
+worst read path on the extraction, and where it has less than 0.08 ns of
+slack, moves the macro's head up the tree, one net at a time, until the tree
+buffers it passes give what the path lacks. It then repairs hold in
+``func``, reroutes the moved nets, and the four modes are timed again on the
+new extraction.
+
 .. list-table:: Clock tree budgets (``clk_core``, 9.434 ns)
    :header-rows: 1
    :widths: 30 20 50
