@@ -33,13 +33,20 @@ build/kit/$(SRAM)_%.lib: $(KIT)/lib/$(SRAM)_%.lib
 # SYNTHESIS
 synth: $(BUILD)/synth.v
 
-$(BUILD)/synth.v: $(call stamp,$(RTL) flow/synth.tcl flow/synth_map.tcl flow/abc.script flow/settings/design.tcl flow/settings/synth.tcl) $(SRAM_LIBS)
+# synth.done marks the last synthesis. synth.v keeps its date when a new synthesis gives the same
+# netlist byte for byte, so that the stages after it are kept.
+$(BUILD)/synth.done: $(call stamp,$(RTL) flow/synth.tcl flow/synth_map.tcl flow/abc.script flow/settings/design.tcl flow/settings/synth.tcl) $(SRAM_LIBS)
 	@mkdir -p $(@D)
-	@if [ -f $@ ]; then mv $@ $@.previous; fi
+	@if [ -f $(BUILD)/synth.v ]; then mv $(BUILD)/synth.v $(BUILD)/synth.v.previous; fi
 	yosys -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
 	@grep "LOGIC CELLS" $(BUILD)/synth.log
-	@if [ -f $@.previous ] && cmp -s $@ $@.previous; then \
-	  mv $@.previous $@; echo "synth.v unchanged, later stages kept"; else rm -f $@.previous; fi
+	@if [ -f $(BUILD)/synth.v.previous ] && cmp -s $(BUILD)/synth.v $(BUILD)/synth.v.previous; then \
+	  mv $(BUILD)/synth.v.previous $(BUILD)/synth.v; echo "synth.v unchanged, later stages kept"; \
+	else rm -f $(BUILD)/synth.v.previous; fi
+	touch $@
+
+$(BUILD)/synth.v: $(BUILD)/synth.done
+	@test -f $@
 
 # FLOORPLAN
 floorplan: $(BUILD)/2_floorplan.odb
