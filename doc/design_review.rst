@@ -128,8 +128,11 @@ first review and R2-1 to R2-5 from the second.
        routed and 4 after the repairs, and met timing (run_9b22404.rst).
        Release 1.3, on that flow, routed with 0 as routed and 3 after the
        repairs, and its detailed route converged to 0 violations
-       (release_1_3.rst). Open until a global route has no overflow after
-       its repairs.
+       (release_1_3.rst). Release 1.4, with the bank gates and the sized
+       tree, routed with 22 as routed (8 on Metal3, 14 on Metal5) and 25
+       after the repairs, and its detailed route converged to 0 violations
+       (release_1_4.rst). Open until a global route has no
+       overflow after its repairs.
    * - DR-9
      - March C- on all ten SRAMs at once draws about 107 mW in the macros,
        and the macro-field drop would be near 3%.
@@ -442,7 +445,8 @@ cases worked through it, which gave rows PR-5 to PR-12.
      - minor
      - The head count is read from the tree stage of the gated RTL, and the
        stage stops above 512.
-     - tree stage head count: 456 on the ``clk_core`` root on the gated RTL
+     - tree stage head count: 456 on the ``clk_core`` root on the gated RTL,
+       439 on the release 1.4 run
    * - PR-12
      - Sizing by each leaf's load gives neighbouring leaves below one head
        different cells, about 45 ps apart at typical and 65 ps at slow,
@@ -453,4 +457,6 @@ cases worked through it, which gave rows PR-5 to PR-12.
        leaf needs.
      - tree stage skew report on the gated RTL, 1st to 99th percentile:
        0.187 ns at slow, 0.133 ns at typical and 0.141 ns at fast, against
-       0.28 ns (release 1.3: 0.192, 0.114 and 0.136 ns)
+       0.28 ns (release 1.3: 0.192, 0.114 and 0.136 ns). The release 1.4
+       run's tree stage measured 0.315, 0.198 and 0.215 ns, over the budget
+       at slow. Its cause was not analysed
