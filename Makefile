@@ -204,7 +204,20 @@ $(BUILD)/5_8_sram_clock.odb: $(BUILD)/5_7_eco.odb $(call stamp,flow/sram_clock.t
 	done
 	@grep -hE "^(EXTRACTED|SRAM CLOCK|REPAIRED) " $(BUILD)/5_8_sram_clock.log $(BUILD)/5_8_timing_*.log
 
-$(BUILD)/final.odb: $(BUILD)/5_8_sram_clock.odb $(call stamp,flow/finish.tcl)
+# PORT CLOCKS
+# A port group whose registers lead the port registers' mean arrival by more than 0.1 ns at slow
+# gets buffers in front of its driver.
+$(BUILD)/5_9_port_clock.odb: $(BUILD)/5_8_sram_clock.odb $(call stamp,flow/port_clock.tcl)
+	$(OPENROAD_ROUTE) -log $(BUILD)/5_9_port_clock.log flow/port_clock.tcl > /dev/null || \
+	  { grep "FAIL" $(BUILD)/5_9_port_clock.log; exit 1; }
+	EXTRACT_FROM=5_9_port_clock $(OPENROAD) -log $(BUILD)/5_9_extract.log flow/extract.tcl > /dev/null
+	for mode in func mbist shift capture; do \
+	  TIMING_MODE=$$mode TIMING_FROM=5_9_port_clock TIMING_SPEF=5_9_port_clock $(OPENROAD) \
+	    -log $(BUILD)/5_9_timing_$$mode.log flow/mode_timing.tcl > /dev/null || exit 1; \
+	done
+	@grep -hE "^(EXTRACTED|PORT CLOCK|REPAIRED) " $(BUILD)/5_9_port_clock.log $(BUILD)/5_9_timing_*.log
+
+$(BUILD)/final.odb: $(BUILD)/5_9_port_clock.odb $(call stamp,flow/finish.tcl)
 	$(OPENROAD) -log $(BUILD)/6_finish.log flow/finish.tcl > /dev/null
 
 # GDS

@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_checkpoint $build_dir/5_8_sram_clock.odb
+load_checkpoint $build_dir/5_9_port_clock.odb
 
 # SUPPLIES
 global_connect
