@@ -377,7 +377,12 @@ worst read path on the extraction, and where it has less than 0.08 ns of
 slack, moves the macro's head up the tree, one net at a time, until the tree
 buffers it passes give what the path lacks. It then repairs hold in
 ``func``, reroutes the moved nets, and the four modes are timed again on the
-new extraction.
+new extraction. A second stage (``flow/port_clock.tcl``) does the same for
+the port groups. Sign-off holds every port register within 0.5 ns of the
+port registers' mean arrival at slow, so a group whose registers lead that
+mean by more than 0.1 ns gets ``sg13g2_buf_8`` cells in front of its driver,
+one at a time. The group's forwarded-clock register moves with it, so its
+interface keeps its timing at the pins.
 
 .. list-table:: Clock tree budgets (``clk_core``, 9.434 ns)
    :header-rows: 1

@@ -62,7 +62,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/bolus_chip.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, the floorplan and scan target check (which also fails a chain crossing between clock trees without a lockup latch), the constraint check on an SDC that stops part way, the four-state reset check on the synthesized netlist, the probe bench, the SRAM wrapper's guard bench (`make sram-guard`), the PO unit testbench at 4, 6, 8 and 12 lanes (`make po-unit`), and each own check once on a bad input that it must reject.
 
-Flow targets: `make synth`, `make place`, `make cts`, `make route` (global route with repair in each mode, detailed route, and five ECO passes, each on the extraction of the database before it, the third under the mbist constraints and the fourth repairing hold in capture, also alone as `make eco`, then the SRAM clock stage, which moves the head of an SRAM whose read path is still short up the tree), `make gds`, and `make trial-timing BUILD=<folder>` for judging an RTL change at global placement. `make signoff` rebuilds everything from a clean checkout to the filled GDS, runs `signoff run signoff/bolus_chip.toml --record` and then the own checks on the final database. From a clean checkout it takes about 4 h 30 min on this machine (4 h 54 min for release 1.3): about three hours of flow, then an hour and a quarter of sign-off, whose DRC and LVS decks take about an hour each side by side. While working we run the sign-off in groups with `--only` and an `--out` of their own. The sign-off leaves out the kit's extra DRC rules (`decks.extra_rules = false` in signoff/bolus_chip.toml), as a design of over 10,000 cells does; on the first full pass they ran 3 h 21 min in one thread and found nothing. Own checks: `make scan-shift`, `make four-state`, `make probe-bench`, `make current-density`, `make ir-map`, `make utilization`, `make port-skew`, each with a `test-` target on a bad input, and `make test-eco`, an ECO whose route is cut short. Power: `make power-breakdown` splits the last sign-off run's power by group, unit and bank, and `make stage-power STAGE=3_place` or `STAGE=4_cts` does the same on an unrouted stage, with the activity that sign-off's power run writes for that stage's netlist before it stops at extraction. `make lockstep` runs release 1.3's RTL (commit 5d24954, taken from the repository's history, with the write path's mend for a wobble-path reset applied as tests/lockstep/base_write_enable.patch) beside today's over the twelve bench runs and compares every chip port and every gated bank in every cycle, and `make test-lockstep` plants an erasure flag set one cycle late. Hand-off, from the final database: `make handoff` (GDS, abstract LEF, Liberty models and SPEF at three corners, netlists, the SDC of each mode, each read back), `make pinout` (rewrites doc/pinout.rst), `make mbist-final` (the bench's MBIST run on the final netlist) and their `test-` targets. Make `build/` a link to a cache folder before a long run.
+Flow targets: `make synth`, `make place`, `make cts`, `make route` (global route with repair in each mode, detailed route, and five ECO passes, each on the extraction of the database before it, the third under the mbist constraints and the fourth repairing hold in capture, also alone as `make eco`, then the SRAM clock stage, which moves the head of an SRAM whose read path is still short up the tree, and the port clock stage, which delays a port group that runs ahead of the others), `make gds`, and `make trial-timing BUILD=<folder>` for judging an RTL change at global placement. `make signoff` rebuilds everything from a clean checkout to the filled GDS, runs `signoff run signoff/bolus_chip.toml --record` and then the own checks on the final database. From a clean checkout it takes about 4 h 30 min on this machine (4 h 54 min for release 1.3): about three hours of flow, then an hour and a quarter of sign-off, whose DRC and LVS decks take about an hour each side by side. While working we run the sign-off in groups with `--only` and an `--out` of their own. The sign-off leaves out the kit's extra DRC rules (`decks.extra_rules = false` in signoff/bolus_chip.toml), as a design of over 10,000 cells does; on the first full pass they ran 3 h 21 min in one thread and found nothing. Own checks: `make scan-shift`, `make four-state`, `make probe-bench`, `make current-density`, `make ir-map`, `make utilization`, `make port-skew`, each with a `test-` target on a bad input, and `make test-eco`, an ECO whose route is cut short. Power: `make power-breakdown` splits the last sign-off run's power by group, unit and bank, and `make stage-power STAGE=3_place` or `STAGE=4_cts` does the same on an unrouted stage, with the activity that sign-off's power run writes for that stage's netlist before it stops at extraction. `make lockstep` runs release 1.3's RTL (commit 5d24954, taken from the repository's history, with the write path's mend for a wobble-path reset applied as tests/lockstep/base_write_enable.patch) beside today's over the twelve bench runs and compares every chip port and every gated bank in every cycle, and `make test-lockstep` plants an erasure flag set one cycle late. Hand-off, from the final database: `make handoff` (GDS, abstract LEF, Liberty models and SPEF at three corners, netlists, the SDC of each mode, each read back), `make pinout` (rewrites doc/pinout.rst), `make mbist-final` (the bench's MBIST run on the final netlist) and their `test-` targets. Make `build/` a link to a cache folder before a long run.
 
 ## Layout of the repository
 
