@@ -335,7 +335,7 @@ cases worked through it, which gave rows PR-5 to PR-12.
        gate hangs below another.
      - tree stage: every register clock pin three cells below a head
        (9,575 register clock pins on the gated RTL), or the stage stops. Clock-pin slew at sign-off on the
-       release run, not yet run.
+       release 1.4 run: 102 ps worst at typical against 150 ps.
    * - PR-2
      - Gating 2,000 to 3,000 registers at about 24 registers a head adds 80
        to 120 heads to 402. Above 512 heads the top tree takes an eighth
@@ -364,8 +364,8 @@ cases worked through it, which gave rows PR-5 to PR-12.
      - serious
      - Drivers and last-level buffers are sized only outside the port groups,
        which keep their cells.
-     - sign-off setup at slow in func and mbist on the release run, not yet
-       run
+     - sign-off setup at slow in func and mbist on the release 1.4 run:
+       +0.090 ns, the worst path now an SRAM read path, not ``ld_code``
    * - PR-5
      - Keeping the laser port group's cells holds only the capture clock of
        ``ld_code[10]``. Its launch register ``strategy[129]`` sits in a group
@@ -376,7 +376,7 @@ cases worked through it, which gave rows PR-5 to PR-12.
      - Groups with a register that launches into a port register keep their
        cells too (680 registers, 37 groups on the gated RTL).
      - tree stage report (``PORT LAUNCH``, groups kept); sign-off setup at
-       slow on the release run, not yet run
+       slow on the release 1.4 run, +0.090 ns in func and mbist
    * - PR-6
      - The gates alone save about 15.4 mW net of their heads, against 17.2 mW
        needed, which leaves about 81.8 mW. The plan gave no figure for the
@@ -387,7 +387,8 @@ cases worked through it, which gave rows PR-5 to PR-12.
        placement and after the tree with the same breakdown.
      - runs/power_breakdown.rst, runs/power_recovery.rst (71.1 mW at the
        tree stage), and sign-off power of a routed trial, 73.3 mW
-       (runs/power_route_trial.rst); the release run is not yet made
+       (runs/power_route_trial.rst); sign-off power on the release 1.4 run,
+       74.27 mW against 80 mW (runs/release_1_4.rst)
    * - PR-7
      - The hold-lane gates were written for four lanes with ``n == 3 ? 0``.
        At ``PO_LANES`` of 8, lane 3 would take zero instead of lane 4's
@@ -437,7 +438,8 @@ cases worked through it, which gave rows PR-5 to PR-12.
        the 14 copies of the
        two erasure-flag gates have +4.365 ns of setup at their enable, the
        tightest new gates (the Chien slot gates) +0.209 ns; sign-off's
-       clock-gating checks on the release run, not yet run
+       slack group, which times every gate's enable, passes on the release
+       1.4 run (72 of 72)
    * - PR-11
      - At release 1.3's fill of about 25 registers a head, the 2,280 gated
        registers take about 90 heads, so the count may reach about 492, not

@@ -209,3 +209,12 @@ corner. Area is the placed standard-cell area with the ten SRAMs.
      - 0 (0 as routed)
      - 0 router violations; DRC and LVS not run
      - not measured
+   * - `release_1_4 <release_1_4.rst>`_ (commit 78a195b; one clean clone and build folder,
+       carried by make from ca99424 through 78b0df0)
+     - filled GDS and full sign-off with the decks; SIGNOFF OPEN (goals only)
+     - +0.090 in func and mbist (sign-off, extracted)
+     - 0 (setup, sign-off)
+     - +0.081 (every mode, fast, sign-off)
+     - 25 (22 as routed)
+     - 0 router violations, DRC and LVS pass
+     - 54.4% (``make utilization``)

@@ -1,6 +1,26 @@
 Hand-off views of the release database
 ======================================
 
+Release 1.4
+~~~~~~~~~~~
+
+The same targets ran on release 1.4's final database (commit 78a195b, runs/release_1_4.rst), in
+its clean checkout with its empty HOME, while its sign-off ran:
+
+- ``make handoff`` passed in 16 min 33 s, with the SDC of every mode. The read-backs give
+  ``NETLIST bolus_chip.v 94983 instances, 94824 nets, 10 SRAMs``, the abstract 3446.0 by
+  3446.0 um with 76 signal and 4 supply pins, 80 drivers without parasitics and none of them
+  with a load, and on the written SPEF and SDC func and mbist setup +0.0899 ns at slow, hold
+  +0.0812 ns at fast in every mode, shift and capture setup +15.5255 ns. The timing models
+  order by corner, clock to ``ld_code[0]`` 8.600, 5.312 and 3.629 ns.
+- ``make test-handoff``: every bad case caught.
+- ``make mbist-final``: ``MBIST_PASS 03ff MBIST_FAIL 0000``, all ten SRAMs, at zero delay
+  with the kit's behavioural SRAM model; ``make test-mbist-final`` caught the stuck bit in
+  ``u_buf1_ram2``.
+- ``make pinout`` rewrote doc/pinout.rst for the die of 3,446 um (release 1.3: 3,455 um): the
+  floorplan sizes the core from the synthesized cells, and the gated RTL has fewer. Every pad
+  keeps its side and order, and its position along the side moves by 9 um at most.
+
 Release 1.3
 ~~~~~~~~~~~
 

@@ -236,6 +236,8 @@ Function
 Not run
 -------
 
-The final tree stage (378cbfd) was not routed. The tree of e703bed was, in the routed trial
+The final tree stage (378cbfd) was not routed here. The tree of e703bed was, in the routed trial
 (runs/power_route_trial.rst), with four sign-off groups. The hold and setup figures above are
-the tree stage's own, on placement parasitics.
+the tree stage's own, on placement parasitics. The release 1.4 run routed and signed off the
+final tree on the RTL of ca99424 (runs/release_1_4.rst): 74.27 mW at sign-off, with its
+breakdown against release 1.3 by group and unit in that record.
