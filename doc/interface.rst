@@ -512,7 +512,7 @@ beyond 8x) are not supported.
 - A channel bit that is due while the FIFO is empty is taken as a space and
   sets the write underrun status. The bit at channel position X is due in
   the first core cycle whose c + 27 reaches X, so the bit at c + 28 of one
-  cycle is due in the next. A word transferred at a ``clkout_host`` rising
+  cycle is due in the first later cycle in which c has advanced. A word transferred at a ``clkout_host`` rising
   edge can be used from the core cycle that begins at the second core edge
   after it.
 - A mark shorter than 3T or longer than 14T, or a mark after a space of 1T or
