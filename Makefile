@@ -448,6 +448,56 @@ test-lockstep:
 	    { echo "lockstep: failed without naming a difference"; exit 1; }
 	@echo "lockstep: planted fault caught"
 
+# STRICT ANTENNA CHECK
+# The kit's antenna deck with a diode or driver counted only from the metal that joins it
+# (scripts/antenna_strict.sh), on the filled GDS. It takes over half an hour on the die.
+ANTENNA_GDS ?= $(BUILD)/final.gds
+ANTENNA_OUT ?= $(BUILD)/antenna_strict
+.PHONY: antenna-strict test-antenna-strict test-own-decks
+antenna-strict:
+	scripts/antenna_strict.sh $(ANTENNA_GDS) $(DESIGN) $(ANTENNA_OUT)
+
+# A gate with a long Metal3 wire fails; the same with a diode beside it passes.
+test-antenna-strict:
+	rm -rf $(BUILD)/antenna_cases
+	@mkdir -p $(BUILD)/antenna_cases
+	klayout -b -r tests/cases/antenna_cases.py -rd cell_gds=$(KIT)/gds/sg13g2_stdcell.gds -rd out=$(BUILD)/antenna_cases
+	EXPECT_MARKERS=1 scripts/antenna_strict.sh $(BUILD)/antenna_cases/antenna_bad.gds $(DESIGN) $(BUILD)/antenna_cases/bad
+	scripts/antenna_strict.sh $(BUILD)/antenna_cases/antenna_good.gds $(DESIGN) $(BUILD)/antenna_cases/good
+
+# Sign-off's own deck: two wide TopMetal2 lines 3.0 um apart fail, 5.0 um apart pass.
+test-own-decks:
+	rm -rf $(BUILD)/deck_cases
+	@mkdir -p $(BUILD)/deck_cases
+	klayout -b -r tests/cases/topmetal2_cases.py -rd out=$(BUILD)/deck_cases
+	for case in bad good; do \
+	  klayout -b -r signoff/decks/topmetal2_wide_space.drc -rd input=$(abspath $(BUILD))/deck_cases/topmetal2_$$case.gds \
+	    -rd top_cell=$(DESIGN) -rd report=$(abspath $(BUILD))/deck_cases/topmetal2_$$case.lyrdb > $(BUILD)/deck_cases/$$case.log 2>&1 || \
+	    { tail -5 $(BUILD)/deck_cases/$$case.log; exit 1; }; \
+	done
+	python3 scripts/lyrdb_markers.py $(BUILD)/deck_cases/topmetal2_bad.lyrdb --expect-markers
+	python3 scripts/lyrdb_markers.py $(BUILD)/deck_cases/topmetal2_good.lyrdb
+
+# GUARD DIODES
+# Each macro or pad input, and each cell input that a macro or pad drives, has its diode
+# (flow/common.tcl). The test reads the stitched placement, which has none, and must fail; with
+# a final database, test-guard-diodes-final deletes the diodes of one SRAM input and must fail.
+.PHONY: check-guard-diodes test-guard-diodes test-guard-diodes-final
+check-guard-diodes:
+	$(OPENROAD) -log $(BUILD)/check_guard_diodes.log scripts/check_guard_diodes.tcl > /dev/null || \
+	  { grep -E "^(UNGUARDED|FAIL)" $(BUILD)/check_guard_diodes.log; exit 1; }
+	@grep -E "^(GUARD|PASS)" $(BUILD)/check_guard_diodes.log
+
+test-guard-diodes: $(BUILD)/3_2_scan_stitch.odb
+	! CHECK_ODB=$(BUILD)/3_2_scan_stitch.odb $(OPENROAD) -log $(BUILD)/check_guard_diodes_bad.log \
+	  scripts/check_guard_diodes.tcl > /dev/null
+	grep "^FAIL .* pins have no diode beside them" $(BUILD)/check_guard_diodes_bad.log
+
+test-guard-diodes-final: $(BUILD)/final.odb
+	! CHECK_BREAK=1 $(OPENROAD) -log $(BUILD)/check_guard_diodes_break.log scripts/check_guard_diodes.tcl > /dev/null
+	grep "^BREAK" $(BUILD)/check_guard_diodes_break.log
+	grep "^FAIL .* pins have no diode beside them" $(BUILD)/check_guard_diodes_break.log
+
 # FULL SIGN-OFF
 # Every stage from a clean checkout to the filled GDS, then the sign-off command with its
 # figures recorded in runs/signoff.csv, then the own checks on the final database. Each step
@@ -461,6 +511,8 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) ir-map || status=1; \
 	$(MAKE) utilization || status=1; \
 	$(MAKE) port-skew || status=1; \
+	$(MAKE) check-guard-diodes || status=1; \
+	$(MAKE) antenna-strict || status=1; \
 	exit $$status
 
 # HAND-OFF

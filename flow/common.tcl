@@ -257,6 +257,115 @@ proc repair_routed_antennas {name} {
   return $violations
 }
 
+# GUARD DIODES
+# The router's antenna check sees neither the wire nor the gates inside an SRAM or a pad, and the
+# output driver of a macro or pad protects only from the metal that joins it, which can lie above
+# the layers that reach a gate. So every signal input of a macro or pad gets a diode beside its
+# pin, and so does every standard-cell input that a macro or pad output drives. A pin outside the
+# core (a pad's) is taken at the nearest point of the core. A diode guards a pin when it is on
+# the pin's net and its own pin lies within guard_diode_reach of that point. Cells added later
+# (buffers on such a net) get theirs in the stage that adds them.
+proc guard_point {iterm core} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  return [list $x $y]
+}
+
+# Each pin that needs a guard, as {net x y name}.
+proc guard_pins {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isPad]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+      if {[$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        lappend pins [list $net {*}[guard_point $iterm $core] [$iterm getName]]
+      } elseif {[$iterm isOutputSignal] && ![$iterm isInputSignal]} {
+        foreach sink [$net getITerms] {
+          if {![$sink isInputSignal] || [$sink isOutputSignal]} continue
+          set sink_master [[$sink getInst] getMaster]
+          if {![$sink_master isCore] || [$sink_master getType] eq "CORE_ANTENNACELL"} continue
+          lappend pins [list $net {*}[guard_point $sink $core] [$sink getName]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# The pins that no diode guards.
+proc unguarded_pins {} {
+  global antenna_diode guard_diode_reach
+  set reach [ord::microns_to_dbu $guard_diode_reach]
+  set diodes {}
+  set missing {}
+  foreach pin [guard_pins] {
+    lassign $pin net x y name
+    set id [$net getId]
+    if {![dict exists $diodes $id]} {
+      set points {}
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
+          lappend points [lrange [$iterm getAvgXY] 1 2]
+        }
+      }
+      dict set diodes $id $points
+    }
+    set guarded 0
+    foreach point [dict get $diodes $id] {
+      lassign $point dx dy
+      if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+        set guarded 1
+        break
+      }
+    }
+    if {!$guarded} {
+      lappend missing $pin
+    }
+  }
+  return $missing
+}
+
+# A diode for each unguarded pin, centred on its point and left for the detailed placer, which
+# the caller runs next. Returns the number added.
+proc place_guard_diodes {} {
+  global antenna_diode
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $antenna_diode]
+  set half_width [expr {[$master getWidth] / 2}]
+  set half_height [expr {[$master getHeight] / 2}]
+  set core [$block getCoreArea]
+  set added 0
+  set index 0
+  foreach pin [unguarded_pins] {
+    lassign $pin net x y
+    while {[$block findInst guard_diode_$index] ne "NULL"} {
+      incr index
+    }
+    set diode [odb::dbInst_create $block $master guard_diode_$index]
+    set left [expr {min(max($x - $half_width, [$core xMin]), [$core xMax] - 2 * $half_width)}]
+    set bottom [expr {min(max($y - $half_height, [$core yMin]), [$core yMax] - 2 * $half_height)}]
+    $diode setLocation $left $bottom
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr added
+  }
+  global_connect
+  puts "GUARD DIODES $added added"
+  return $added
+}
+
 # REPORTS
 # Slow-corner setup and fast-corner hold of the current parasitics, on one line.
 proc print_slack {label} {

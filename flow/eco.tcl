@@ -206,6 +206,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend locked $inst
   }
 }
+place_guard_diodes
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

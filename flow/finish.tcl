@@ -6,6 +6,10 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# GUARD DIODES
+# Counted here; scripts/check_guard_diodes.tcl judges the final database.
+puts "GUARD DIODES [llength [guard_pins]] pins, [llength [unguarded_pins]] without a diode"
+
 # HAND-OFF VIEWS
 # The database and the DEF are written ahead of any extraction, which would drop the router's
 # patches.

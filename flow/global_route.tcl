@@ -29,7 +29,9 @@ skip_forwarded_hold
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_electrical -slew_margin 20 -cap_margin 20
+place_guard_diodes
 set_placement_padding -global -left 1 -right 1
+set_placement_padding -masters $antenna_diode -left 0 -right 0
 detailed_placement
 
 # GLOBAL ROUTE
@@ -47,6 +49,7 @@ print_mode_slack ROUTED func
 # together.
 repair_electrical
 begin_reroute
+place_guard_diodes
 detailed_placement
 end_reroute $build_dir/5_1_congestion.rpt
 print_overflow ELECTRICAL $build_dir/5_1_congestion.rpt
@@ -58,6 +61,7 @@ free_scan_enable
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 begin_reroute
+place_guard_diodes
 detailed_placement
 end_reroute $build_dir/5_1_congestion.rpt
 print_overflow REPAIRED $build_dir/5_1_congestion.rpt

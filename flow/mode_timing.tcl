@@ -48,6 +48,7 @@ if {[info exists ::env(TIMING_TO)]} {
     unset_path_exceptions -hold -from [tester_inputs]
   }
   begin_reroute
+  place_guard_diodes
   detailed_placement
   end_reroute $build_dir/5_1_congestion.rpt
   estimate_parasitics -global_routing

@@ -17,8 +17,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # The ring is fed by the twelve core supply pads. TopMetal1 runs north-south and TopMetal2
 # east-west over the whole core, down to the Metal1 rails of the rows.
+# The ring's lines are 8.0 um wide, so the kit's rule TM2.bR asks 5.0 um between the VDD and VSS
+# lines, which run side by side along the whole core. They stand 2.0 um outside the core, so the
+# ring ends 23.0 um out, 7.0 um short of the pads' inner edge.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 3.0 -core_offsets 4.0 -connect_to_pads
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 5.0 -core_offsets 2.0 -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 4.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring

@@ -129,6 +129,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+place_guard_diodes
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -124,6 +124,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend changed $inst
   }
 }
+place_guard_diodes
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

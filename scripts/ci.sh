@@ -47,6 +47,9 @@ step "current density check on good and bad inputs" make test-current-density
 step "IR drop map on good and bad inputs" make test-ir-map
 step "port skew and utilization scripts on bad inputs" make test-port-skew
 step "power breakdown on an activity that annotates no register" make test-power-breakdown
+step "guard diode check on a placement without diodes" make test-guard-diodes
+step "strict antenna check on a gate with and without its diode" make test-antenna-strict
+step "own TopMetal2 deck on wide lines 3.0 and 5.0 um apart" make test-own-decks
 
 echo "${failures[*]:+failed steps: ${failures[*]}}"
 echo "ci: $passed passed, $failed failed"

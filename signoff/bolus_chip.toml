@@ -17,6 +17,9 @@ layout_odb = "build/bolus_chip/final.odb"   # -D layout_odb=build/bolus_chip/4_c
 # with no marker. A release over 10,000 cells leaves them out, and so does this run.
 [decks]
 extra_rules = false
+# The kit's recommended TopMetal2 rule TM2.bR, which the kit deck misses between two wide lines
+# (the deck's own comment gives the reason).
+own = ["signoff/decks/topmetal2_wide_space.drc"]
 
 [files]
 synth = "build/bolus_chip/synth.v"

@@ -21,6 +21,10 @@ set antenna_iterations 1                 ;# a second round on the congested rout
 if {[info exists ::env(ANTENNA_ITERATIONS)]} {
   set antenna_iterations $::env(ANTENNA_ITERATIONS)
 }
+# A guarded pin's diode stands within this distance of it (flow/common.tcl, guard diodes). The
+# macros' 10 um halo sets the least; on the first trial placement along the crowded pin edges
+# the detailed placer put the last diodes up to 75 um away.
+set guard_diode_reach 80.0              ;# um, Manhattan, pin to the diode's pin
 set routed_antenna_rounds 3              ;# diode insertion and reroute after detailed routing
 set grt_iterations 10
 set route_threads 8
