@@ -1098,7 +1098,8 @@ the core VDD.
      - TopMetal1 west and east, TopMetal2 north and south
      - 8 um
      - one ring
-     - 4 um from the core edge, 3 um between the nets
+     - 2 um from the core edge, 5 um between the nets (the kit's TM2.bR
+       asks 5 um beside a TopMetal2 line wider than 5 um)
    * - Core straps
      - TopMetal1 north-south
      - 4 um
@@ -1705,3 +1706,28 @@ The flow is our own Yosys and OpenROAD Tcl, one script per stage with a
 checkpoint, driven by make. CI runs the lock, design and bench checks with
 mutants and coverage, the flow through global placement, the early sign-off on
 the placed database, and the own checks on their bad inputs.
+
+Antennas
+~~~~~~~~
+
+The router's antenna check sees neither the wire nor the gates inside an SRAM
+or a pad, and the driver inside a macro or pad protects a gate only from the
+metal that joins it. So every signal input of a macro or pad has a diode
+(``sg13g2_antennanp``) on its net, and so has every standard-cell input that a
+macro or pad output drives: 3,576 pins at the global route stage, 2,860 of them
+SRAM inputs. The global route stage places them before routing and again
+after each repair, and each later stage that adds cells places the diodes its
+new cells need, before its detailed placement. A diode guards a pin within
+80 um (Manhattan, pin to the diode's pin): the macros' 10 um halo sets the
+least distance, and along the crowded pin edges the first trial placement put
+the last diodes up to 75 um away. ``make check-guard-diodes`` judges the final
+database. The router's own repair (``repair_antennas``, diodes only, with a
+30% margin on the global routes and up to three rounds after each detailed
+route) then handles what ``check_antennas`` sees.
+
+``make antenna-strict`` runs the kit's KLayout antenna deck on the filled GDS in
+a copy, made at run time in the build folder, that counts a diode or a driver
+only from the metal that joins it (``scripts/antenna_strict.sh`` gives the
+three edits), and fails on any marker. Sign-off's DRC also runs an own deck,
+``signoff/decks/topmetal2_wide_space.drc``, for the kit's recommended rule
+TM2.bR, which the kit's deck misses between two wide lines.
