@@ -457,12 +457,16 @@ ANTENNA_OUT ?= $(BUILD)/antenna_strict
 antenna-strict:
 	scripts/antenna_strict.sh $(ANTENNA_GDS) $(DESIGN) $(ANTENNA_OUT)
 
-# A gate with a long Metal3 wire fails; the same with a diode beside it passes.
+# A gate with a long Metal3 wire fails, one with a ratio of about 210 stands, and the long wire
+# with a diode beside the gate passes.
 test-antenna-strict:
 	rm -rf $(BUILD)/antenna_cases
 	@mkdir -p $(BUILD)/antenna_cases
 	klayout -b -r tests/cases/antenna_cases.py -rd cell_gds=$(KIT)/gds/sg13g2_stdcell.gds -rd out=$(BUILD)/antenna_cases
 	EXPECT_MARKERS=1 scripts/antenna_strict.sh $(BUILD)/antenna_cases/antenna_bad.gds $(DESIGN) $(BUILD)/antenna_cases/bad
+	scripts/antenna_strict.sh $(BUILD)/antenna_cases/antenna_stands.gds $(DESIGN) $(BUILD)/antenna_cases/stands \
+	  | tee $(BUILD)/antenna_cases/stands.txt
+	grep -q "^STANDS Ant.b_Metal3 2[01][0-9]\.[0-9] at" $(BUILD)/antenna_cases/stands.txt
 	scripts/antenna_strict.sh $(BUILD)/antenna_cases/antenna_good.gds $(DESIGN) $(BUILD)/antenna_cases/good
 
 # Sign-off's own deck: two wide TopMetal2 lines 3.0 um apart fail, 5.0 um apart pass.

@@ -8,8 +8,12 @@
 #   - each layer's ratio is evaluated with the diodes as a second input;
 #   - a layer's metal counts as 0 where the part of the net joined up to that layer reaches more
 #     than 0.16 um2 of diode.
-# Usage: scripts/antenna_strict.sh GDS TOPCELL OUTDIR. Fails on any marker (scripts/lyrdb_markers.py),
-# on a deck that the three edits no longer fit, and on a run that stops or writes no report.
+# Usage: scripts/antenna_strict.sh GDS TOPCELL OUTDIR. Fails on a marker over a cumulative ratio of
+# 220 or on any other rule's marker (scripts/lyrdb_markers.py), on a deck that the three edits no
+# longer fit, and on a run that stops or writes no report. A marker from 200, the kit's Ant.b, up
+# to 220 is listed with its ratio and stands: the customer accepts up to 220 in this reading,
+# whose gate and metal areas come from the drawn layout and not from the LEF areas that the
+# router's check takes.
 set -u
 gds=$(realpath -m "$1") top=$2 out=$(realpath -m "$3")
 decks=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
@@ -26,4 +30,4 @@ start=$(date +%s)
 klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" -rd report="$out/antenna.lyrdb" \
   > "$out/antenna.log" 2>&1 || { tail -5 "$out/antenna.log"; echo "FAIL the strict antenna deck stopped"; exit 1; }
 echo "ANTENNA STRICT $gds in $(( $(date +%s) - start )) s"
-python3 "$(dirname "$0")/lyrdb_markers.py" "$out/antenna.lyrdb" ${EXPECT_MARKERS:+--expect-markers}
+python3 "$(dirname "$0")/lyrdb_markers.py" "$out/antenna.lyrdb" --ratio-limit=220 ${EXPECT_MARKERS:+--expect-markers}
