@@ -63,6 +63,12 @@ proc mean_arrival {pins} {
 
 remove_fillers
 set pins_before [net_pins]
+# Cells that the stage adds (its buffers, hold buffers, diodes) are the ones the detailed placer
+# moves; every cell from before is locked.
+set cells_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set cells_before [$inst getName] 1
+}
 begin_reroute
 
 # PORT GROUPS
@@ -124,7 +130,8 @@ print_mode_slack REPAIRED func
 # PLACEMENT OF NEW CELLS
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match clkbuf_port_*_pad_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]] &&
+      ![string match clkbuf_port_*_pad_* [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

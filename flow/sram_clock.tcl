@@ -69,6 +69,12 @@ proc sram_head {macro} {
 
 remove_fillers
 set pins_before [net_pins]
+# Cells that the stage adds (its buffers, hold buffers, diodes) are the ones the detailed placer
+# moves; every cell from before is locked.
+set cells_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set cells_before [$inst getName] 1
+}
 begin_reroute
 
 # HEADS
@@ -117,10 +123,10 @@ print_mode_slack REPAIRED func
 set locked {}
 set changed {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
-  } elseif {[$inst getPlacementStatus] eq "UNPLACED" || [$inst getPlacementStatus] eq "NONE"} {
+  } elseif {![dict exists $cells_before [$inst getName]]} {
     lappend changed $inst
   }
 }
