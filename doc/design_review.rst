@@ -131,7 +131,10 @@ first review and R2-1 to R2-5 from the second.
        (release_1_3.rst). Release 1.4, with the bank gates and the sized
        tree, routed with 22 as routed (8 on Metal3, 14 on Metal5) and 25
        after the repairs, and its detailed route converged to 0 violations
-       (release_1_4.rst). Open until a global route has no
+       (release_1_4.rst). Release 1.5, with a diode beside each SRAM and
+       pad input, routed with 28 as routed (7 on Metal3, 21 on Metal5) and
+       30 after the repairs, and its detailed route converged to 0
+       violations (release_1_5.rst). Open until a global route has no
        overflow after its repairs.
    * - DR-9
      - March C- on all ten SRAMs at once draws about 107 mW in the macros,

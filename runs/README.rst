@@ -218,3 +218,13 @@ corner. Area is the placed standard-cell area with the ten SRAMs.
      - 25 (22 as routed)
      - 0 router violations, DRC and LVS pass
      - 54.4% (``make utilization``)
+   * - `release_1_5 <release_1_5.rst>`_ (commit 43059ef; an empty build folder carried by make
+       through 5cc51a8 with the ring change, 83e8a4a and 43059ef)
+     - filled GDS and full sign-off with the decks and the own TopMetal2 deck; SIGNOFF OPEN
+       (goals only)
+     - +0.082 in func and mbist (sign-off, extracted)
+     - 0 (setup, sign-off)
+     - +0.081 (every mode, fast, sign-off)
+     - 30 (28 as routed)
+     - 0 router violations, DRC and LVS pass
+     - 54.7% (``make utilization``)

@@ -1,6 +1,23 @@
 Hand-off views of the release database
 ======================================
 
+Release 1.5
+~~~~~~~~~~~
+
+The same targets ran on release 1.5's final database (commit 43059ef, runs/release_1_5.rst) while
+its sign-off ran:
+
+- ``make handoff`` passed in 13 min 52 s, with the SDC of every mode. The read-backs give
+  ``NETLIST bolus_chip.v 98877 instances, 95149 nets, 10 SRAMs`` (the guard diodes are in the
+  netlist, as the SPEF holds their pins), the abstract 3446.0 by 3446.0 um with 76 signal and
+  4 supply pins, 80 drivers without parasitics and none of them with a load, and on the
+  written SPEF and SDC func and mbist setup +0.0821 ns at slow, hold +0.0808 ns at fast in
+  every mode, shift and capture setup +15.5181 ns. The timing models order by corner, clock
+  to ``ld_code[0]`` 8.604, 5.313 and 3.629 ns.
+- ``make test-handoff``: every bad case caught.
+- ``make mbist-final``: ``MBIST_PASS 03ff MBIST_FAIL 0000``, all ten SRAMs.
+- ``make pinout`` wrote doc/pinout.rst unchanged: no pad moved.
+
 Release 1.4
 ~~~~~~~~~~~
 

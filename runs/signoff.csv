@@ -14,17 +14,17 @@ bolus_chip,bench_mbist_start_ns,202422
 bolus_chip,bench_po_sweep_cycles,9568
 bolus_chip,bench_window_end_ns,3.08624e+06
 bolus_chip,bench_wobble_latency_cycles,6
-bolus_chip,cell_area_um2,1.45817e+06
+bolus_chip,cell_area_um2,1.48052e+06
 bolus_chip,core_area_um2,7.5347e+06
 bolus_chip,die_area_um2,1.18749e+07
 bolus_chip,excepted_endpoints,2152
 bolus_chip,exceptions,29
-bolus_chip,hold_slack_ns,0.081186
+bolus_chip,hold_slack_ns,0.080797
 bolus_chip,max_delays_ns,59.434
 bolus_chip,multicycles,8
 bolus_chip,period_ns,9.434
-bolus_chip,power_mw,74.2686
-bolus_chip,setup_slack_ns,0.089936
+bolus_chip,power_mw,74.3953
+bolus_chip,setup_slack_ns,0.082074
 bolus_chip,synth_cells,158835
 bolus_chip,timed_endpoints,105394
-bolus_chip,wire_length_um,7.01942e+06
+bolus_chip,wire_length_um,7.07549e+06
