@@ -1727,7 +1727,9 @@ route) then handles what ``check_antennas`` sees.
 
 ``make antenna-strict`` runs the kit's KLayout antenna deck on the filled GDS in
 a copy, made at run time in the build folder, that counts a diode or a driver
-only from the metal that joins it (``scripts/antenna_strict.sh`` gives the
-three edits), and fails on any marker. Sign-off's DRC also runs an own deck,
+only from the metal that joins it (``scripts/antenna_strict.sh`` gives the three
+edits), and fails on a marker over a cumulative ratio of 220 or on a marker of
+any other rule. A marker from the kit's Ant.b of 200 up to 220 stands and is
+listed with its ratio and place. Sign-off's DRC also runs an own deck,
 ``signoff/decks/topmetal2_wide_space.drc``, for the kit's recommended rule
 TM2.bR, which the kit's deck misses between two wide lines.

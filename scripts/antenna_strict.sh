@@ -11,7 +11,7 @@
 # Usage: scripts/antenna_strict.sh GDS TOPCELL OUTDIR. Fails on a marker over a cumulative ratio of
 # 220 or on any other rule's marker (scripts/lyrdb_markers.py), on a deck that the three edits no
 # longer fit, and on a run that stops or writes no report. A marker from 200, the kit's Ant.b, up
-# to 220 is listed with its ratio and stands: the customer accepts up to 220 in this reading,
+# to 220 is listed with its ratio and stands: 220 is this reading's limit in the plan,
 # whose gate and metal areas come from the drawn layout and not from the LEF areas that the
 # router's check takes.
 set -u

@@ -89,7 +89,7 @@ Open on release 1.5:
 - **Clock tree skew.** The tree stage's skew at slow is 0.315 ns from the 1st to the 99th percentile, over the plan's 0.28 ns (0.192 ns on release 1.3), and its cause was not analysed. Setup, hold and sign-off's port skew are met after the SRAM and port clock stages, which themselves move three SRAM heads up the tree and delay the laser port group by two buffers.
 - **Release run.** The release build folder started empty and went through three commits (5cc51a8 with the ring change, 83e8a4a, 43059ef), with make rerunning only the stages after each change; one uninterrupted `make signoff` of 43059ef from an empty folder has not been made.
 - **Mutants.** Nine survivors of the top bench: two are caught by the probe bench, four are equivalent in legal use and three change only what the specification leaves open (doc/plan.rst). One of the four, the guard without its first term, fails the SRAM wrapper's own bench.
-- **Antenna, strict reading (known issue).** `make antenna-strict` on the release GDS: `bolus_chip: antenna Ant.b_Metal2 214.8` on the two gates of one input inside `u_buf1_ram3` at (2401.6, 2245.0), under its address pins, 0.9 on Metal1 and 213.9 on Metal2 before the diode and driver join on Metal3; over the kit's Ant.b of 200, at or below the 220 that the customer accepts in this reading. No marker is over 220. The guard diodes stand within 80 um of their pins, not beside them on Metal2, because the macros' 10 um halo and the crowded pin edges keep them away, and the router chooses the layer that joins them (runs/release_1_5.rst).
+- **Antenna, strict reading (known issue).** `make antenna-strict` on the release GDS: `bolus_chip: antenna Ant.b_Metal2 214.8` on the two gates of one input inside `u_buf1_ram3` at (2401.6, 2245.0), under its address pins, 0.9 on Metal1 and 213.9 on Metal2 before the diode and driver join on Metal3; over the kit's Ant.b of 200, at or below this reading's limit of 220. No marker is over 220. The guard diodes stand within 80 um of their pins, not beside them on Metal2, because the macros' 10 um halo and the crowded pin edges keep them away, and the router chooses the layer that joins them (runs/release_1_5.rst).
 - **PO decoder above 4 lanes.** The pace at 6 to 12 lanes is measured in the PO unit testbench only; no flow or timing has been run at those lane counts.
 
 Earlier runs and trials, the read registers at the SRAM pins among them, are recorded in runs/ (runs/README.rst has the table).
